@@ -1,0 +1,34 @@
+# SYNTHESIS
+set top l2c
+set rtl_files [lsort [glob rtl/lib/*.sv rtl/bank/*.sv rtl/top/*.sv]]
+# The banks are hardened on their own and enter the top as blocks, with their default parameters.
+set hard_blocks {l2c_bank}
+set hard_block_parameters {WB_ENTRIES}
+set clock_period_ns 10.0
+set block_lefs {build/l2c_bank/views/l2c_bank.lef}
+set block_libs {
+  slow build/l2c_bank/views/l2c_bank_slow.lib
+  typical build/l2c_bank/views/l2c_bank_typical.lib
+  fast build/l2c_bank/views/l2c_bank_fast.lib
+}
+
+# FLOORPLAN
+set aspect_ratio 1.5
+set edge_margin 20.0
+set bank_channel 40.0
+set macro_halo 10.0
+# Horizontal signal layers across the spine, and the share of their tracks left after the grid and the router's adjustments.
+set spine_layers {Metal3 Metal5}
+set spine_track_use 0.5
+set spine_pitch 0.42
+set trunk_keepout 10.0
+set west_pin_layers {Metal3 Metal5}
+set south_pin_layers {Metal2 Metal4}
+set clock_pin_layer Metal4
+set signal_layers Metal2-TopMetal1
+
+# SCAN
+set scan_chains {clk_core {0 1 2} clk_reg {3}}
+
+# PLACEMENT
+set place_density 0.55

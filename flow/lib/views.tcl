@@ -1,0 +1,17 @@
+source flow/lib/common.tcl
+set role $::env(CORNER_ROLE)
+file mkdir $out/views
+
+# Each corner's model comes from a session with that corner alone, since with several loaded the fast model
+# takes the slow clock-to-output. The constraints are read without driving cells (TIMING_MODEL), which the
+# model would otherwise count into every arc.
+open_stage $out/3_place.odb $role
+# The top derates the model's arcs as it derates any cell, so the model itself is written without derates.
+unset_timing_derate
+estimate_parasitics -placement
+write_timing_model -library_name ${block}_$kit_corner($role) -cell_name $block $out/views/${block}_$role.lib
+
+if {$role eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/views/$block.lef
+  write_verilog $out/views/$block.v
+}
