@@ -20,7 +20,7 @@ Units
    * - Unit
      - Job
    * - ``core_port`` (x4)
-     - request skid of 2 entries with a registered ``ready``, a round-robin response arbiter over the four bank lanes that keeps both beats of a line together, response and snoop output registers. It keeps each bank lane in order and returns one credit to a bank for every message it takes from that bank's lane
+     - request skid of 2 entries with a registered ``ready``, a round-robin response arbiter over the four bank lanes that keeps both beats of a line together, a response output register with skid, and a snoop output register with a one-entry skid. It takes messages straight from the bank lanes, keeps each lane in order, and returns one credit to a bank for every message it takes from that bank's lane
    * - ``xbar_arb`` (x4)
      - round-robin over the four core request heads, with grant and multiplexer at its bank's mouth. One combinational spine crossing per cycle and direction, registered at both ends
    * - ``mode_table``
@@ -114,7 +114,7 @@ The bank's ports are declared in its RTL, so its LEF and RTL agree. Directions a
    * - ``rsp_``
      - ``rsp_valid``, ``rsp_core``, ``rsp_snoop``, ``rsp_last``, ``rsp_id``, ``rsp_data`` out, ``rsp_credit`` in
      - 137 out, 4 in
-     - one message a cycle, strictly in order, no ready. A snoop message has ``rsp_snoop`` set and the line address in ``rsp_data[31:0]``. The bank keeps a credit counter for each core, starting at ``LANE_DEPTH`` (2), and core port ``c`` pulses ``rsp_credit[c]`` for each message it takes
+     - the bank's output register offers one message, in order, and holds it until core port ``rsp_core`` takes it by raising ``rsp_credit[rsp_core]`` in the same cycle. The take frees one slot of the response FIFO. A snoop message has ``rsp_snoop`` set and the line address in ``rsp_data[31:0]``. A read's second beat is offered in the cycle after its first is taken
    * - ``mode_``
      - ``mode_valid``, ``mode_page`` out, ``mode_ack``, ``mode_value`` in
      - 15 out, 3 in
@@ -226,7 +226,7 @@ Latency and throughput budget
 
 The first beat is at the core pin after 7 edges. The latency bound of 11 cycles (section Verification) leaves four cycles for registers that placement may add. A read hit that snoops takes the same path, since its beats do not wait for the acknowledge. A write hit that snoops takes 10 cycles plus the core's acknowledge delay, so no placement register may be added to the snoop loop.
 
-Each bank returns a line every 2 cycles, which is 16 B a cycle. Four banks give 64 B a cycle, and each core response port then carries one beat every cycle. A single bank-to-core pair is limited by its lane credits (``LANE_DEPTH`` messages per credit round trip), so the throughput figure is measured with each core streaming consecutive lines, which interleave over the four banks.
+Each bank returns a line every 2 cycles, which is 16 B a cycle. Four banks give 64 B a cycle, and each core response port then carries one beat every cycle. The core port takes a message from a lane in the same cycle as it is offered, so a single bank can also feed a single core at a beat a cycle. The take crosses the spine back to the bank in the cycle it is made, which is the second crossing of that cycle, as on the request side. One stalled core therefore holds up its lane for the other cores until it takes the message. The throughput figure is measured with each core streaming consecutive lines, which interleave over the four banks.
 
 Clocks, modes and timing
 ------------------------

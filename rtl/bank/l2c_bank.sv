@@ -2,7 +2,7 @@
 module l2c_bank
   import l2c_pkg::*;
 #(
-  parameter int WB_ENTRIES = 4
+  parameter int WB_ENTRIES = 6
 ) (
   input  logic         clk_core,
   input  logic         rst_n,
