@@ -52,13 +52,29 @@
   "bench": {
     "top": "l2c_tb",
     "files": [
+      "tb/tb_pkg.sv",
+      "tb/tb_core.sv",
+      "tb/tb_memory.sv",
+      "tb/tb_register.sv",
       "tb/l2c_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/review_snoops.hex"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=flush",
+      "+test=latency",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=review",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3 +memory=slow",
+      "+test=random +seed=4 +memory=slow +depth=8",
+      "+test=reset_reg +seed=2 +reg_period_ns=37.7"
     ]
   },
   "spec": "doc/plan.rst",
@@ -66,7 +82,8 @@
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
     "RM_IHPSG13_1P_1024x64_c2_bm_bist",
-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "l2c_bank"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -20,6 +20,10 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
+# The bank is tested where it stands, in the top's bench, so the top's mode-table SRAM needs its entry too.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 # PORT BUDGETS
 [[timing.port]]
 name = "clk_core"
