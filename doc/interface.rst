@@ -181,7 +181,8 @@ The memory port is an AXI4 manager with 128-bit data. Only the signals below exi
 - Read IDs are ``{2'b00, bank}``. Write IDs are ``{1'b1, entry}``, with ``entry`` the write's place in the outstanding-write table. Each bank has at most one read outstanding.
 - The W beats of a write follow its AW in order, and W carries the writes in AW order. The controller never issues a write's W beats before its AW.
 - ``bresp`` and ``rresp`` are not checked. Read data is used as returned.
-- The memory subordinate must answer every transaction. It may return B responses of different IDs in any order.
+- The memory subordinate must answer every transaction. It may return B responses of different IDs in any order, and may interleave the R beats of reads with different IDs.
+- A W burst that ``rst_core_n`` cuts leaves the memory contents of that line undefined.
 
 Rules of the memory port
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -263,7 +264,7 @@ Addresses not listed read as zero and ignore writes. Reserved bits read as zero.
    * - 0x10
      - ``FLUSH_WINDOW``
      - read, write
-     - ``[8:0]`` sets per window, 1 to 256. Zero is taken as 1 and values above 256 as 256
+     - ``[8:0]`` sets per window. Reads back as written. The walkers take zero as 1 and values above 256 as 256
    * - 0x14
      - ``MODE_INDEX``
      - read, write
@@ -278,12 +279,12 @@ Addresses not listed read as zero and ignore writes. Reserved bits read as zero.
      - bits ``[63:32]`` of the row
    * - 0x20
      - ``MODE_CMD``
-     - write
+     - write, reads as zero
      - ``[0]`` write the row ``MODE_INDEX`` from the two data registers. ``[1]`` read the row ``MODE_INDEX`` into the two data registers. Both set: the write is done and the read is not
 
 After ``rst_core_n`` every register is zero, except ``FLUSH_LIMIT``, which is ``0xFFFFFFE0``, and ``FLUSH_WINDOW``, which is 256.
 
-A ``MODE_CMD`` write is acknowledged only after the table row has been written or read. A write of 1 to ``FLUSH_CTRL[0]`` is acknowledged when the walkers have been started. Writing 1 to ``FLUSH_CTRL[0]`` while a flush is busy is ignored, and the clean bit is then left unchanged.
+A ``MODE_CMD`` write is acknowledged only after the table row has been written or read. A write of 1 to ``FLUSH_CTRL[0]`` is acknowledged when the walkers have been started. Writing 1 to ``FLUSH_CTRL[0]`` while a flush is busy is ignored, and the clean bit is then left unchanged. A write with ``[0]`` = 0 sets the clean bit for the next flush.
 
 Operation
 ---------
@@ -317,7 +318,8 @@ Flush
 A write of 1 to ``FLUSH_CTRL[0]`` starts the four banks' walkers on the region from ``FLUSH_BASE`` to ``FLUSH_LIMIT``.
 
 - Each walker visits the sets that the region touches, both ways of a set in one operation. A dirty line in the region is written back and invalidated. With the clean bit set, a clean line in the region is invalidated too. Either way, a coherent line's holders are snooped.
-- After every window of ``FLUSH_WINDOW`` sets, the walker lets the requests that wait in its bank go first. It starts the next window when its bank has no waiting request, or after 8 requests, whichever comes first.
+- The walkers take the region, the window and the clean bit when the flush starts. Writing those registers during a flush changes only the next flush. A region whose base lies above its limit is empty, and the flush is done without writing anything back.
+- Within a window the walker goes ahead of new requests in its bank. After every window of ``FLUSH_WINDOW`` sets, the walker lets the requests that wait in its bank go first. It starts the next window when its bank has no waiting request, or after 8 requests, whichever comes first. A request that waits in a bank is therefore started before its walker has finished ``FLUSH_WINDOW`` + 1 further sets.
 - A request to the set under the walker waits until the walker has finished that set. A request to a line in a bank's write-back buffer waits until the line has left the buffer.
 - Flush done (``STATUS[2]``) is set when every walker has finished, every bank's snoop count is zero, every bank's write-back buffer is empty, and the top's write-back queue and outstanding-write table are empty, so that every written-back line has its B. Lines evicted before the flush count too.
 - Requests go on during a flush. A line written during the flush may be dirty again when the flush ends.
@@ -344,7 +346,7 @@ Where requests meet
    * - Case
      - Outcome
    * - Two cores request lines of one bank in the same cycle
-     - The bank's round-robin arbiter takes one per cycle. Which goes first is free
+     - The bank's round-robin arbiter takes one per cycle. Which goes first is free. While several cores keep offering requests to one bank, the arbiter takes them in rotating order, so each waiting core is taken within the next four requests that the bank takes
    * - Two cores write one line
      - The writes are performed in the order the bank takes them. The later one's bytes stand
    * - Core reads a coherent line another core holds
@@ -381,7 +383,7 @@ Both resets are asserted asynchronously and released synchronously inside the co
 - While ``rst_core_n`` is low and until both clears are done, every ``coreN_req_ready`` is low, ``rsp_valid`` and ``snp_valid`` are low, the memory port offers nothing, and ``mem_bready`` and ``mem_rready`` are low.
 - ``coreN_req_ready`` rises at most 520 ``clk_core`` rising edges after the first edge at which ``rst_core_n`` is high. A request held on a port from that first edge is taken in the first cycle that ``req_ready`` is high.
 - Mode-table commands and flush starts are held until both clears are done. Other registers can be read and written from the third edge after reset.
-- A register command in flight when ``rst_core_n`` is asserted is performed again after the reset, once, and acknowledged then. ``reg_ack`` stays low until that happens. The registers hold their reset values before it is performed.
+- A register command is in flight from the ``clk_reg`` edge at which the port takes ``reg_req`` until ``reg_ack`` rises at the pin. A command in flight when ``rst_core_n`` is asserted is performed again after the reset, once, and acknowledged then. ``reg_ack`` stays low until that happens. The registers hold their reset values before it is performed.
 
 ``rst_reg_n``
 ~~~~~~~~~~~~~
