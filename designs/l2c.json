@@ -70,6 +70,7 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=review",
+      "+test=rules",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3 +memory=slow",

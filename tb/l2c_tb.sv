@@ -969,6 +969,8 @@ module l2c_tb;
     longint    cycles;
     int        aw_before;
     bit        done;
+    int        start_delays [$] = '{1, 5, 9, 13, 17};
+    int        in_flight;
 
     // Mid-traffic, mid-write
     pool.delete();
@@ -1104,6 +1106,37 @@ module l2c_tb;
       fail($sformatf("flush after rst_core_n wrote back %0d lines of a discarded cache",
                      memory_aw_count - aw_before));
     register_expect(FLUSH_WINDOW, 32'd256, "FLUSH_WINDOW after the flush start across rst_core_n");
+
+    // A command is in flight from the clk_reg edge that takes reg_req until
+    // reg_ack rises at the pin. One in flight at the reset is performed once
+    // after it, and one acknowledged before it is not performed again.
+    in_flight = 0;
+    for (int delay = 0; delay < 24 + loop_base; delay++) begin
+      core_reset_in_command(1, FLUSH_WINDOW, 32'(100 + delay), delay, result, ack_time, reset_time);
+      in_flight += ack_time > reset_time;
+      if (ack_time > reset_time && ack_time < reset_time + 8.0 * core_period)
+        fail($sformatf("FLUSH_WINDOW write acknowledged while rst_core_n was low (reset %0d cycles after reg_req)",
+                       delay));
+      register_expect(FLUSH_WINDOW, ack_time < reset_time ? 32'd256 : 32'(100 + delay),
+                      $sformatf("FLUSH_WINDOW after a write with rst_core_n %0d cycles after reg_req", delay));
+    end
+    $display("FLUSH_WINDOW write against rst_core_n: in flight at %0d of 24 reset times", in_flight);
+    if (in_flight == 0 || in_flight == 24)
+      fail("the reset times did not reach both sides of reg_ack");
+    foreach (start_delays[i]) begin
+      core_reset_in_command(1, FLUSH_CTRL, 32'h1, start_delays[i], result, ack_time, reset_time);
+      if (ack_time < reset_time) begin
+        register_expect(STATUS, 32'h1, "STATUS after a flush start acknowledged before rst_core_n");
+        continue;
+      end
+      flush_started = cycle;
+      flush_wait(cycles);
+      for (int k = 0; k < 6 + loop_base; k++) begin
+        clocks(40);
+        register_expect(STATUS, 32'h5, $sformatf("STATUS after a flush start in flight at rst_core_n (%0d cycles)",
+                                                 start_delays[i]));
+      end
+    end
 
     // Traffic again after all that
     pool_program();
@@ -1524,6 +1557,7 @@ module l2c_tb;
     longint    cycles;
     int        aw_before;
     bit [7:0]  unlisted [$] = '{8'h24, 8'h28, 8'h40, 8'h80, 8'hfc};
+    bit [31:0] windows [$] = '{32'd0, 32'd1, 32'd255, 32'd256, 32'd257, 32'd300, 32'h1ff, 32'hffff_ffff};
     register_write(FLUSH_BASE, 32'hffff_ffff);
     register_expect(FLUSH_BASE, 32'hffff_ffe0, "FLUSH_BASE low bits");
     register_write(FLUSH_LIMIT, 32'h1234_567f);
@@ -1540,14 +1574,22 @@ module l2c_tb;
     end
     register_expect(FLUSH_BASE, 32'hffff_ffe0, "FLUSH_BASE after writes to unlisted addresses");
 
+    // FLUSH_WINDOW reads back as written, whatever the walkers make of it.
+    foreach (windows[i]) begin
+      register_write(FLUSH_WINDOW, windows[i]);
+      register_expect(FLUSH_WINDOW, windows[i] & 32'h1ff, "FLUSH_WINDOW read back");
+    end
+
     // Both command bits: the write is done and the read is not.
     register_write(MODE_INDEX, 32'd300);
     register_write(MODE_DATA_LO, 32'h1111_2222);
     register_write(MODE_DATA_HI, 32'h3333_4444);
     register_write(MODE_CMD, 32'h3);
+    register_expect(MODE_CMD, 32'h0, "MODE_CMD after a write of 3");
     register_write(MODE_DATA_LO, 32'h0);
     register_write(MODE_DATA_HI, 32'h0);
     register_write(MODE_CMD, 32'h2);
+    register_expect(MODE_CMD, 32'h0, "MODE_CMD after a write of 2");
     register_expect(MODE_DATA_LO, 32'h1111_2222, "mode row written with both command bits");
     register_expect(MODE_DATA_HI, 32'h3333_4444, "mode row written with both command bits");
     mode_rows[300] = 64'h3333_4444_1111_2222;
@@ -1590,9 +1632,11 @@ module l2c_tb;
                        memory_aw_count - aw_before));
       if (pass == 2 && memory_aw_count - aw_before != 1)
         fail($sformatf("flush of one line wrote back %0d lines", memory_aw_count - aw_before));
+      if (pass == 3 && memory_aw_count != aw_before)
+        fail($sformatf("flush with FLUSH_BASE above FLUSH_LIMIT wrote back %0d lines, expected none",
+                       memory_aw_count - aw_before));
       if (pass == 3)
-        $display("flush with FLUSH_BASE above FLUSH_LIMIT: done after %0d cycles, %0d lines written back", cycles,
-                 memory_aw_count - aw_before);
+        $display("flush with FLUSH_BASE above FLUSH_LIMIT: done after %0d cycles", cycles);
     end
     flush(line_addr(16'he0, 0), line_addr(16'he0, 127), 256, 0, cycles);
     check_flushed(line_addr(16'he0, 0), line_addr(16'he0, 127), flush_started, "memory after the window flushes");
@@ -1794,6 +1838,316 @@ module l2c_tb;
     memory_aw_hold = 0;
   endtask
 
+  // ------------------------------------------------------------------
+  // RUN: RULES
+  // Four cores keep one bank busy with read hits. The bank answers hits in the
+  // order it takes them, each a fixed latency after the take, so the order of
+  // the first beats is the order of its arbiter. A core waits from the take
+  // of the request that its oldest open request would have had on an idle
+  // bank, and for one cycle more after its own last take.
+  task automatic case_fairness();
+    int     tags [4][$];
+    longint issue [4][$];
+    longint first [4][$];
+    int     next [4];
+    int     run [4];
+    done_t  entry;
+    int     latency;
+    int     worst;
+    int     core;
+    longint at;
+    set_page_mode(16'h160, MODE_PRIVATE);
+    for (int bank = 0; bank < 4 + loop_base; bank++) begin
+      for (int k = 0; k < 8 + loop_base; k++)
+        void'(read(0, line_addr(16'h160, 4 * k + bank), 0));
+      wait_idle();
+      clear_logs();
+      latency = 0;
+      for (int c = 0; c < 4 + loop_base; c++) begin
+        tags[c].delete();
+        tags[c].push_back(read(c, line_addr(16'h160, bank), 0));
+        wait_idle();
+        get_done(c, tags[c][0], entry);
+        latency = entry.first - entry.issue > latency ? int'(entry.first - entry.issue) : latency;
+      end
+
+      for (int c = 0; c < 4 + loop_base; c++) begin
+        tags[c].delete();
+        issue[c].delete();
+        first[c].delete();
+        for (int r = 0; r < 24 + loop_base; r++)
+          tags[c].push_back(read(c, line_addr(16'h160, 4 * ((r + c) % 8) + bank), 0));
+      end
+      wait_idle();
+      for (int c = 0; c < 4 + loop_base; c++) begin
+        foreach (tags[c][i]) begin
+          get_done(c, tags[c][i], entry);
+          issue[c].push_back(entry.issue);
+          first[c].push_back(entry.first);
+        end
+        next[c] = 0;
+        run[c]  = 0;
+      end
+
+      // Answers in order, counting for each waiting core the others taken
+      worst = 0;
+      forever begin
+        core = -1;
+        at   = NEVER;
+        for (int c = 0; c < 4 + loop_base; c++)
+          if (next[c] < first[c].size() && first[c][next[c]] < at) begin
+            core = c;
+            at   = first[c][next[c]];
+          end
+        if (core < 0)
+          break;
+        for (int c = 0; c < 4 + loop_base; c++) begin
+          if (c == core)
+            continue;
+          if (next[c] < first[c].size() && issue[c][next[c]] + latency + 1 <= at
+              && (next[c] == 0 || first[c][next[c] - 1] + 2 <= at)) begin
+            run[c]++;
+            worst = run[c] > worst ? run[c] : worst;
+            if (run[c] == 4)
+              fail($sformatf("fairness: bank %0d took 4 requests of other cores while core%0d waited (answer at %0d)",
+                             bank, c, at));
+          end else begin
+            run[c] = 0;
+          end
+        end
+        run[core] = 0;
+        next[core]++;
+      end
+      $display("fairness bank %0d: at most %0d other requests taken while one core waited, hit latency %0d", bank,
+               worst, latency);
+    end
+  endtask
+
+  // A request waiting in a bank starts before its walker has finished
+  // FLUSH_WINDOW + 1 further sets. One bank's write-backs leave in set order,
+  // so the sets it writes back between a request's take and its answer bound
+  // the walker's progress, give or take the lines still in the buffers. The
+  // bank buffers and the top's queue hold at most 8 lines, 4 sets of two
+  // dirty ways.
+  localparam int WINDOW_SLACK_SETS = 4;
+
+  function automatic int sets_written(int bank, longint first, longint last);
+    bit seen [256];
+    int count;
+    count = 0;
+    foreach (writeback_log[i])
+      if (writeback_log[i].line[1:0] == 2'(bank) && writeback_log[i].at > first && writeback_log[i].at <= last
+          && !seen[writeback_log[i].line[9:2]]) begin
+        seen[writeback_log[i].line[9:2]] = 1;
+        count++;
+      end
+    return count;
+  endfunction
+
+  task automatic case_window_progress();
+    int        windows [2] = '{1, 4};
+    bit [31:0] base;
+    bit [31:0] limit;
+    bit [31:0] addr;
+    longint    cycles;
+    int        tag;
+    done_t     entry;
+    int        sets;
+    int        worst;
+    int        measured;
+    bit        flushing;
+    base  = line_addr(16'h180, 0);
+    limit = line_addr(16'h18f, 127);
+    mode_write_row(12, 64'h0000_0000_5555_5555);
+    for (int pass = 0; pass < 2 + loop_base; pass++)
+      for (int bank = 0; bank < 4 + loop_base; bank++) begin
+        // Both ways of every set of the bank dirty
+        for (int k = 0; k < 512 + loop_base; k++)
+          void'(write((bank + 2) % 4, base + 32'(k) * 128 + 32'(bank) * 32));
+        wait_idle();
+        writeback_log.delete();
+        worst    = 0;
+        measured = 0;
+        flushing = 1;
+        fork
+          begin
+            flush(base, limit, windows[pass], 0, cycles);
+            flushing = 0;
+          end
+          while (flushing) begin
+            // A set well ahead of the walker, so mostly a hit
+            sets = 0;
+            foreach (writeback_log[i])
+              if (writeback_log[i].line[1:0] == 2'(bank))
+                sets++;
+            if (sets > 320) begin
+              @(posedge clk_core);
+              continue;
+            end
+            addr = base + 32'(((sets / 2 + 100) % 256) * 128 + bank * 32);
+            tag  = read((bank + 1) % 4, addr, 0);
+            while (!find_done((bank + 1) % 4, tag, entry))
+              @(posedge clk_core);
+            if (!flushing)
+              break;
+            sets = sets_written(bank, entry.issue, entry.first);
+            measured++;
+            worst = sets > worst ? sets : worst;
+            if (sets > windows[pass] + 1 + WINDOW_SLACK_SETS)
+              fail($sformatf("window_progress: bank %0d wrote back %0d sets between the take of a read at %0d and its answer at %0d, window %0d",
+                             bank, sets, entry.issue, entry.first, windows[pass]));
+            clocks(3);
+          end
+        join
+        if (measured < 4)
+          fail($sformatf("window_progress: only %0d reads measured behind the flush of bank %0d", measured, bank));
+        $display("window %0d bank %0d: %0d reads, at most %0d sets written back while one waited, flush %0d cycles",
+                 windows[pass], bank, measured, worst, cycles);
+        check_flushed(base, limit, flush_started, "window_progress: memory after the flush");
+      end
+  endtask
+
+  // The walkers take the region, window and clean bit at the start. Sets 0
+  // to 127 of the region hold dirty lines and sets 128 to 255 clean ones, so
+  // register writes made early in the flush come before the walkers reach
+  // the clean lines.
+  task automatic case_flush_registers();
+    bit [31:0] base;
+    bit [31:0] limit;
+    bit [31:0] status;
+    longint    cycles;
+    int        aw_before;
+    int        ar_before [1024];
+    base  = line_addr(16'h1a0, 0);
+    limit = line_addr(16'h1a7, 127);
+    mode_write_row(13, 64'h0000_0000_0000_5555);
+    for (int pass = 0; pass < 2 + loop_base; pass++) begin
+      for (int k = 0; k < 512 + loop_base; k++)
+        void'(write(k % 4, base + 32'(k) * 32));
+      for (int k = 512; k < 1024 + loop_base; k++)
+        void'(read(k % 4, base + 32'(k) * 32, 0));
+      wait_idle();
+      for (int k = 0; k < 1024 + loop_base; k++)
+        ar_before[k] = ar_count(base + 32'(k) * 32);
+      aw_before = memory_aw_count;
+
+      // The clean bit and the region change during the flush.
+      flush_start(base, limit, 256, 1'(pass));
+      register_write(FLUSH_CTRL, pass == 0 ? 32'h2 : 32'h0);
+      register_write(FLUSH_BASE, base + 32'd768 * 32);
+      register_write(FLUSH_LIMIT, limit);
+      register_write(FLUSH_WINDOW, 32'd3);
+      register_read(STATUS, status);
+      if (!status[1])
+        fail($sformatf("flush_registers: flush done before the register writes (STATUS %h)", status));
+      flush_wait(cycles);
+      register_expect(FLUSH_CTRL, pass == 0 ? 32'h2 : 32'h0, "flush_registers: FLUSH_CTRL after the flush");
+      register_expect(FLUSH_BASE, base + 32'd768 * 32, "flush_registers: FLUSH_BASE after the flush");
+      register_expect(FLUSH_WINDOW, 32'd3, "flush_registers: FLUSH_WINDOW after the flush");
+      if (memory_aw_count - aw_before != 512)
+        fail($sformatf("flush_registers: flush wrote back %0d lines, expected the 512 dirty ones",
+                       memory_aw_count - aw_before));
+      check_flushed(base, limit, flush_started, "flush_registers: memory after the flush");
+      for (int k = 512; k < 1024 + loop_base; k++)
+        void'(read(k % 4, base + 32'(k) * 32, 0));
+      wait_idle();
+      for (int k = 512; k < 1024 + loop_base; k++)
+        if (ar_count(base + 32'(k) * 32) != ar_before[k] + pass)
+          fail($sformatf("flush_registers: clean line %h %s by a flush started with the clean bit %0d",
+                         base + 32'(k) * 32, pass == 0 ? "dropped" : "kept", pass));
+
+      // The next flush takes the region and the clean bit as written during the last one.
+      if (pass == 0) begin
+        for (int k = 512; k < 1024 + loop_base; k++)
+          ar_before[k] = ar_count(base + 32'(k) * 32);
+        register_write(FLUSH_CTRL, 32'h3);
+        flush_started = u_register.req_rise_cycle;
+        flush_wait(cycles);
+        for (int k = 512; k < 1024 + loop_base; k++)
+          void'(read(k % 4, base + 32'(k) * 32, 0));
+        wait_idle();
+        for (int k = 512; k < 1024 + loop_base; k++)
+          if (ar_count(base + 32'(k) * 32) != ar_before[k] + (k >= 768 ? 1 : 0))
+            fail($sformatf("flush_registers: clean line %h %s by the next flush of lines 768 to 1023",
+                           base + 32'(k) * 32, k >= 768 ? "kept" : "dropped"));
+      end
+    end
+  endtask
+
+  // Each core gives its requests a few IDs: reads of any bank share them,
+  // and writes to one bank share one. Two writes with one ID in different
+  // banks are left out, since their answers cannot be told apart.
+  task automatic case_duplicate_ids();
+    int        bank;
+    int        page;
+    int        tag;
+    bit [31:0] addr;
+    longint    shared_before;
+    shared_before = shared_id_answers;
+    mode_write_row(14, mode_rows[14] | 64'h0000_0055_0055_0055);
+    for (int round = 0; round < 3 + loop_base; round++) begin
+      for (int c = 0; c < 4 + loop_base; c++)
+        for (int k = 0; k < 48 + loop_base; k++) begin
+          bank = $urandom_range(3);
+          page = 16'h1c0 + 8 * $urandom_range(2) + c;
+          addr = line_addr(page, 4 * $urandom_range(7) + bank) + ($urandom_range(1) ? 32'h10 : 32'h0);
+          if ($urandom_range(2) == 0) begin
+            tag = write(c, addr);
+            core_queue[c][core_queue[c].size() - 1].id = 8 + bank;
+          end else begin
+            tag = read(c, addr, 0);
+            core_queue[c][core_queue[c].size() - 1].id = 8 + $urandom_range(3);
+          end
+        end
+      wait_idle();
+    end
+    $display("duplicate_ids: %0d answers with the ID of the oldest request of more than one bank",
+             shared_id_answers - shared_before);
+    if (shared_id_answers == shared_before)
+      fail("duplicate_ids: no answer had an ID that two banks' oldest requests shared");
+  endtask
+
+  // Write-backs of all four banks back to back while AWREADY and WREADY
+  // stall, with misses that evict dirty victims beside a flush
+  task automatic case_writeback_stalls();
+    longint cycles;
+    int     tag;
+    memory_profile       = MEMORY_SLOW;
+    memory_ready_percent = 35;
+    memory_b_delay_min   = 2;
+    memory_b_delay_max   = 30;
+    mode_write_row(15, 64'h0000_0000_5555_5555);
+    for (int round = 0; round < 2 + loop_base; round++) begin
+      for (int k = 0; k < 1024 + loop_base; k++)
+        void'(write(k % 4, line_addr(16'h1e0, 0) + 32'(k) * 32 + 32'(round) * 16));
+      wait_idle();
+      fork
+        flush(line_addr(16'h1e0, 0), line_addr(16'h1e3, 127), 2 + 60 * round, 0, cycles);
+        begin
+          for (int k = 0; k < 256 + loop_base; k++)
+            void'(write(k % 4, line_addr(16'h1e8, 0) + 32'(k) * 32));
+          wait_idle();
+        end
+        begin
+          clocks(200);
+          memory_aw_hold = 30;
+          clocks(400);
+          memory_aw_hold = 25;
+        end
+      join
+      for (int k = 0; k < 1024 + loop_base; k++)
+        void'(read(k % 4, line_addr(16'h1e0, 0) + 32'(k) * 32, 0));
+      wait_idle();
+      flush(line_addr(16'h1e0, 0), line_addr(16'h1ef, 127), 256, 1, cycles);
+      check_flushed(line_addr(16'h1e0, 0), line_addr(16'h1ef, 127), flush_started,
+                    "writeback_stalls: memory after the flushes");
+    end
+    memory_profile       = MEMORY_UNLOADED;
+    memory_ready_percent = 70;
+    memory_b_delay_min   = 4;
+    memory_b_delay_max   = 40;
+  endtask
+
   task automatic review_case(string name);
     if (case_name != "" && case_name != name)
       return;
@@ -1815,6 +2169,11 @@ module l2c_tb;
       "done_awready": case_done_awready();
       "walker_fill": case_walker_fill();
       "walker_full": case_walker_full();
+      "fairness": case_fairness();
+      "window_progress": case_window_progress();
+      "flush_registers": case_flush_registers();
+      "duplicate_ids": case_duplicate_ids();
+      "writeback_stalls": case_writeback_stalls();
       default: fail($sformatf("no case %s", name));
     endcase
     wait_idle();
@@ -1829,6 +2188,16 @@ module l2c_tb;
     if (rst_core_n && clears_done && (case_name == "" || case_name != "d")) begin
       flush_all();
       check_memory_all("memory after the review cases");
+    end
+  endtask
+
+  task automatic test_rules();
+    string names [$] = '{"fairness", "window_progress", "flush_registers", "duplicate_ids", "writeback_stalls"};
+    for (int i = 0; i < names.size() + loop_base; i++)
+      review_case(names[i]);
+    if (rst_core_n && clears_done) begin
+      flush_all();
+      check_memory_all("memory after the rule cases");
     end
   endtask
 
@@ -1849,6 +2218,8 @@ module l2c_tb;
     void'($value$plusargs("depth=%d", traffic_depth));
     random_phase(30, 1);
     final_check();
+    if (memory_profile == MEMORY_SLOW && memory_r_interleaved == 0)
+      fail("the slow memory never interleaved the R beats of two reads");
   endtask
 
   // ------------------------------------------------------------------
@@ -1858,8 +2229,9 @@ module l2c_tb;
     for (int c = 0; c < 4 + loop_base; c++)
       if (!core_idle(c))
         fail($sformatf("core%0d still has requests open at the end", c));
-    $display("activity: %0d requests, %0d beats, %0d snoops, %0d copy hits, %0d AR, %0d AW, %0d flushes",
-             requests_taken, beats_taken, snoops_taken, copy_hits, memory_ar_count, memory_aw_count, flushes_done);
+    $display("activity: %0d requests, %0d beats, %0d snoops, %0d copy hits, %0d AR, %0d AW, %0d R interleaved, %0d shared IDs, %0d flushes",
+             requests_taken, beats_taken, snoops_taken, copy_hits, memory_ar_count, memory_aw_count,
+             memory_r_interleaved, shared_id_answers, flushes_done);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -1901,7 +2273,7 @@ module l2c_tb;
     reset_all();
     run_started = 1;
     case (test_name)
-      "workload", "flush", "latency", "reset_core", "reset_reg", "review", "random": ;
+      "workload", "flush", "latency", "reset_core", "reset_reg", "review", "rules", "random": ;
       default: begin
         fail($sformatf("no run named %s", test_name));
         stop_run();
@@ -1954,6 +2326,14 @@ module l2c_tb;
     wait (run_started);
     if (test_name == "review") begin
       test_review();
+      stop_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "rules") begin
+      test_rules();
       stop_run();
     end
   end

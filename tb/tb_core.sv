@@ -23,8 +23,10 @@ module tb_core
 );
 
   // OPEN REQUESTS
+  // Open requests sit in slots, since a core may give several the same ID.
   typedef struct {
     bit        valid;
+    int        id;
     bit        write;
     bit [31:0] addr;
     longint    serial;
@@ -42,7 +44,7 @@ module tb_core
   op_t        presented;
   int         delay_left;
   bit         second_pending;
-  int         second_id;
+  int         second_slot;
   bit [127:0] first_data;
   longint     first_cycle;
   bit         snoop_seen;
@@ -53,23 +55,62 @@ module tb_core
     return $sformatf("core%0d", INDEX);
   endfunction
 
+  function automatic bit id_open(int id);
+    for (int s = 0; s < 16; s++)
+      if (open[s].valid && open[s].id == id)
+        return 1;
+    return 0;
+  endfunction
+
   function automatic int free_id();
     int count;
     int pick;
     count = 0;
     for (int i = 0; i < 16; i++)
-      if (!open[i].valid && !(core_presenting[INDEX] && req_id == 4'(i)))
+      if (!id_open(i) && !(core_presenting[INDEX] && req_id == 4'(i)))
         count++;
     if (count == 0)
       return -1;
     pick = $urandom_range(count - 1);
     for (int i = 0; i < 16; i++)
-      if (!open[i].valid && !(core_presenting[INDEX] && req_id == 4'(i))) begin
+      if (!id_open(i) && !(core_presenting[INDEX] && req_id == 4'(i))) begin
         if (pick == 0)
           return i;
         pick--;
       end
     return -1;
+  endfunction
+
+  function automatic int free_slot();
+    for (int s = 0; s < 16; s++)
+      if (!open[s].valid)
+        return s;
+    return -1;
+  endfunction
+
+  // The open request that a response beat answers: the oldest of its bank
+  // with the beat's ID. Heads of several banks with one ID are told apart by
+  // the beat, which is zero only for a write's answer.
+  bit heads_shared;
+
+  function automatic int answer_slot(int id, bit [127:0] data);
+    int heads [$];
+    int slot;
+    for (int b = 0; b < 4; b++)
+      if (bank_order[b].size() > 0 && open[bank_order[b][0]].id == id)
+        heads.push_back(bank_order[b][0]);
+    if (heads.size() == 0)
+      return -1;
+    heads_shared = heads.size() > 1;
+    if (heads.size() > 1)
+      foreach (heads[i]) begin
+        slot = heads[i];
+        if (open[slot].write ? data == 0
+                             : data != 0 && read_possible(INDEX, open[slot].addr[31:4] & ~28'h1, data,
+                                                          open[slot].issue, cycle))
+          return slot;
+      end
+    return heads[0];
   endfunction
 
   function automatic void log_done(int tag, bit write, bit [31:0] addr, longint issue, longint first,
@@ -88,82 +129,87 @@ module tb_core
     done_log[INDEX].push_back(entry);
   endfunction
 
-  function automatic void close_request(int id);
+  function automatic void close_request(int slot);
     int bank;
-    bank = int'(open[id].addr[6:5]);
+    bank = int'(open[slot].addr[6:5]);
     foreach (bank_order[bank][i])
-      if (bank_order[bank][i] == id) begin
+      if (bank_order[bank][i] == slot) begin
         bank_order[bank].delete(i);
         break;
       end
-    open[id].valid        = 0;
-    read_open[INDEX][id]  = NEVER;
+    open[slot].valid       = 0;
+    read_open[INDEX][slot] = NEVER;
     core_open[INDEX]--;
   endfunction
 
-  function automatic void finish_read(int id, bit [127:0] data1);
+  function automatic void finish_read(int slot, bit [127:0] data1);
     bit [26:0] line;
     copy_t     copy;
-    line = open[id].addr[31:5];
-    void'(read_check(INDEX, {line, 1'b1}, data1, open[id].issue, first_cycle, {who(), " read beat 1"}));
+    line = open[slot].addr[31:5];
+    void'(read_check(INDEX, {line, 1'b1}, data1, open[slot].issue, first_cycle, {who(), " read beat 1"}));
     read_lines[INDEX][line] = 1;
 
     // Keep a copy only when no own write to the line went out after the read.
     if (!line_writes.exists(line))
       line_writes[line] = 0;
-    if (open[id].install && cacheable(open[id].mode) && open[id].addr[31:26] == 0
-        && line_writes[line] == open[id].line_writes) begin
+    if (open[slot].install && cacheable(open[slot].mode) && open[slot].addr[31:26] == 0
+        && line_writes[line] == open[slot].line_writes) begin
       copy.row[0]   = first_data;
       copy.row[1]   = data1;
-      copy.coherent = open[id].mode == MODE_COHERENT;
+      copy.coherent = open[slot].mode == MODE_COHERENT;
       copies[INDEX][line] = copy;
       void'(copy_check(INDEX, {line, 1'b0}, first_data, {who(), " copy at fill"}));
       void'(copy_check(INDEX, {line, 1'b1}, data1, {who(), " copy at fill"}));
     end
-    log_done(open[id].tag, 0, open[id].addr, open[id].issue, open[id].first, first_data, data1);
-    close_request(id);
+    log_done(open[slot].tag, 0, open[slot].addr, open[slot].issue, open[slot].first, first_data, data1);
+    close_request(slot);
   endfunction
 
   function automatic void take_request();
-    int        id;
+    int        slot;
     bit [26:0] line;
-    id   = int'(req_id);
+    slot = free_slot();
     line = req_addr[31:5];
     if (trace)
       note($sformatf("%s request id %h %s addr %h data %h", who(), req_id, req_op ? "write" : "read", req_addr,
                      req_wdata));
-    if (open[id].valid)
-      fail($sformatf("%s bench issued ID %0d twice", who(), id));
-    open[id].valid       = 1;
-    open[id].write       = req_op;
-    open[id].addr        = req_addr;
-    open[id].issue       = cycle;
-    open[id].first       = 0;
-    open[id].install     = presented.install;
-    open[id].mode        = page_mode(req_addr);
-    open[id].tag         = presented.tag;
-    open[id].line_writes = 0;
+    if (slot < 0) begin
+      fail($sformatf("%s bench took a request with every slot open", who()));
+      return;
+    end
+    if (presented.id < 0 && id_open(int'(req_id)))
+      fail($sformatf("%s bench issued ID %0d twice", who(), req_id));
+    open[slot].valid       = 1;
+    open[slot].id          = int'(req_id);
+    open[slot].write       = req_op;
+    open[slot].addr        = req_addr;
+    open[slot].issue       = cycle;
+    open[slot].first       = 0;
+    open[slot].install     = presented.install;
+    open[slot].mode        = page_mode(req_addr);
+    open[slot].tag         = presented.tag;
+    open[slot].line_writes = 0;
     if (line_writes.exists(line))
-      open[id].line_writes = line_writes[line];
-    bank_order[req_addr[6:5]].push_back(id);
+      open[slot].line_writes = line_writes[line];
+    bank_order[req_addr[6:5]].push_back(slot);
     core_presenting[INDEX] = 0;
     requests_taken++;
     if (req_op) begin
-      open[id].serial = write_issue(INDEX, req_addr, req_wdata);
-      line_writes[line] = open[id].line_writes + 1;
+      open[slot].serial = write_issue(INDEX, req_addr, req_wdata);
+      line_writes[line] = open[slot].line_writes + 1;
       if (copies[INDEX].exists(line))
         copies[INDEX][line].row[req_addr[4]] = req_wdata;
     end else begin
-      read_open[INDEX][id] = cycle;
+      read_open[INDEX][slot] = cycle;
     end
   endfunction
 
   // REQUEST, RESPONSE AND SNOOP
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 16; i++) begin
-        open[i].valid        = 0;
-        read_open[INDEX][i]  = NEVER;
+      for (int s = 0; s < 16; s++) begin
+        open[s].valid       = 0;
+        read_open[INDEX][s] = NEVER;
       end
       for (int b = 0; b < 4; b++)
         bank_order[b].delete();
@@ -219,51 +265,63 @@ module tb_core
       end
 
       // response
-      if (rsp_valid && !second_pending && open[rsp_id].valid && open[rsp_id].first == 0)
-        open[rsp_id].first = cycle;
+      if (rsp_valid && !second_pending) begin
+        int slot;
+        slot = answer_slot(int'(rsp_id), rsp_data);
+        if (slot >= 0 && open[slot].first == 0)
+          open[slot].first = cycle;
+      end
       if (second_pending && rsp_ready && !rsp_valid)
-        fail($sformatf("%s second beat of ID %0d missing in the next ready cycle", who(), second_id));
+        fail($sformatf("%s second beat of ID %0d missing in the next ready cycle", who(), open[second_slot].id));
       if (rsp_valid && rsp_ready) begin
-        int id;
+        int slot;
         int bank;
         beats_taken++;
         quiet_cycles = 0;
-        id = int'(rsp_id);
         if (trace)
           note($sformatf("%s response id %h data %h", who(), rsp_id, rsp_data));
         if (second_pending) begin
-          if (id != second_id)
-            fail($sformatf("%s beat of ID %0d between the beats of ID %0d", who(), id, second_id));
+          if (int'(rsp_id) != open[second_slot].id)
+            fail($sformatf("%s beat of ID %0d between the beats of ID %0d", who(), rsp_id, open[second_slot].id));
           second_pending = 0;
-          finish_read(second_id, rsp_data);
-        end else if (!open[id].valid) begin
-          fail($sformatf("%s response with ID %0d that is not outstanding", who(), id));
+          finish_read(second_slot, rsp_data);
         end else begin
-          bank = int'(open[id].addr[6:5]);
-          if (bank_order[bank][0] != id)
-            fail($sformatf("%s response ID %0d (addr %h) overtook ID %0d of bank %0d", who(), id,
-                           open[id].addr, bank_order[bank][0], bank));
-          if (open[id].write) begin
+          heads_shared = 0;
+          slot = answer_slot(int'(rsp_id), rsp_data);
+          if (heads_shared)
+            shared_id_answers++;
+          if (slot < 0) begin
+            for (int s = 0; s < 16; s++)
+              if (open[s].valid && open[s].id == int'(rsp_id))
+                slot = s;
+            if (slot < 0) begin
+              fail($sformatf("%s response with ID %0d that is not outstanding", who(), rsp_id));
+            end else begin
+              bank = int'(open[slot].addr[6:5]);
+              fail($sformatf("%s response ID %0d (addr %h) overtook ID %0d of bank %0d", who(), rsp_id,
+                             open[slot].addr, open[bank_order[bank][0]].id, bank));
+            end
+          end else if (open[slot].write) begin
             if (rsp_data != 0)
-              fail($sformatf("%s write answer ID %0d carries data %h", who(), id, rsp_data));
-            if (!cacheable(open[id].mode)
-                && !memory_event_between(open[id].addr[31:5], 4, open[id].issue, cycle))
-              fail($sformatf("%s uncached write ID %0d (addr %h) answered before its B", who(), id,
-                             open[id].addr));
-            write_answer(open[id].addr[31:4], open[id].serial);
-            copy_audit(open[id].addr[31:5], INDEX, $sformatf("copy after core%0d write answer", INDEX));
-            log_done(open[id].tag, 1, open[id].addr, open[id].issue, open[id].first, 0, 0);
-            close_request(id);
+              fail($sformatf("%s write answer ID %0d carries data %h", who(), rsp_id, rsp_data));
+            if (!cacheable(open[slot].mode)
+                && !memory_event_between(open[slot].addr[31:5], 4, open[slot].issue, cycle))
+              fail($sformatf("%s uncached write ID %0d (addr %h) answered before its B", who(), rsp_id,
+                             open[slot].addr));
+            write_answer(open[slot].addr[31:4], open[slot].serial);
+            copy_audit(open[slot].addr[31:5], INDEX, $sformatf("copy after core%0d write answer", INDEX));
+            log_done(open[slot].tag, 1, open[slot].addr, open[slot].issue, open[slot].first, 0, 0);
+            close_request(slot);
           end else begin
-            if (!cacheable(open[id].mode)
-                && !memory_event_between(open[id].addr[31:5], 5, open[id].issue, cycle))
-              fail($sformatf("%s uncached read ID %0d (addr %h) answered before its last R beat", who(), id,
-                             open[id].addr));
+            if (!cacheable(open[slot].mode)
+                && !memory_event_between(open[slot].addr[31:5], 5, open[slot].issue, cycle))
+              fail($sformatf("%s uncached read ID %0d (addr %h) answered before its last R beat", who(), rsp_id,
+                             open[slot].addr));
             first_data     = rsp_data;
             first_cycle    = cycle;
             second_pending = 1;
-            second_id      = id;
-            void'(read_check(INDEX, open[id].addr[31:4] & ~28'h1, rsp_data, open[id].issue, cycle,
+            second_slot    = slot;
+            void'(read_check(INDEX, open[slot].addr[31:4] & ~28'h1, rsp_data, open[slot].issue, cycle,
                              {who(), " read beat 0"}));
           end
         end
@@ -329,8 +387,8 @@ module tb_core
         default: begin
           if (core_open[INDEX] >= open_limit[INDEX])
             return;
-          id = free_id();
-          if (id < 0)
+          id = op.id >= 0 ? op.id : free_id();
+          if (id < 0 || free_slot() < 0)
             return;
           presented = core_queue[INDEX].pop_front();
           core_presenting[INDEX] = 1;

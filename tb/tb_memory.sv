@@ -54,6 +54,7 @@ module tb_memory
     int         id;
     bit [26:0]  line;
     longint     due;
+    int         beats;
     bit [127:0] data [2];
   } read_t;
 
@@ -64,9 +65,9 @@ module tb_memory
   bit      write_ids_open [16];
   bit      read_ids_open [16];
   bit      b_presented;
-  bit      r_active;
-  read_t   r_current;
-  int      r_beat;
+  bit      r_presented;
+  int      r_current_id;
+  bit      r_open_first;
 
   assign bresp = 2'b00;
   assign rresp = 2'b00;
@@ -87,17 +88,30 @@ module tb_memory
     return chosen[$urandom_range(chosen.size() - 1)];
   endfunction
 
+  // In order, a read that has sent its first beat goes on first.
   function automatic int pick_read(bit in_order, longint limit);
     int chosen [$];
     foreach (r_queue[i])
-      if (r_queue[i].due <= limit)
+      if (r_queue[i].beats > 0 || r_queue[i].due <= limit)
         chosen.push_back(i);
     if (chosen.size() == 0)
       return -1;
     if (in_order)
+      foreach (chosen[i])
+        if (r_queue[chosen[i]].beats > 0)
+          return chosen[i];
+    if (in_order)
       return chosen[0];
     return chosen[$urandom_range(chosen.size() - 1)];
   endfunction
+
+  function automatic int read_index(int id);
+    foreach (r_queue[i])
+      if (r_queue[i].id == id)
+        return i;
+    return -1;
+  endfunction
+
 
   // CHANNELS
   always @(posedge clk or negedge rst_n) begin
@@ -112,8 +126,9 @@ module tb_memory
       end
       memory_writes_open = 0;
       memory_reads_open  = 0;
-      b_presented = 0;
-      r_active    = 0;
+      b_presented  = 0;
+      r_presented  = 0;
+      r_open_first = 0;
       awready <= 0;
       wready  <= 0;
       arready <= 0;
@@ -157,6 +172,8 @@ module tb_memory
         write_queue.push_back(burst);
         lines_open[line]     = 1;
         memory_events[line].push_back('{kind: awlen == 8'd1 ? 1 : 2, at: cycle});
+        if (awlen == 8'd1)
+          writeback_log.push_back('{line: line, at: cycle});
         write_ids_open[awid] = 1;
         memory_writes_open++;
         memory_aw_count++;
@@ -234,6 +251,7 @@ module tb_memory
         read.id      = int'(arid);
         read.line    = line;
         read.due     = slow ? cycle + longint'($urandom_range(memory_r_delay_max, 8)) : cycle + 8;
+        read.beats   = 0;
         read.data[0] = mem_read({line, 1'b0});
         read.data[1] = mem_read({line, 1'b1});
         r_queue.push_back(read);
@@ -248,34 +266,41 @@ module tb_memory
       end
 
       // r
+      // The slow profile picks any due read for each beat, so the beats of
+      // reads with different IDs interleave.
       if (rvalid && rready) begin
+        int index;
+        index = read_index(r_current_id);
         if (trace)
           note($sformatf("memory R id %h data %h last %0d", rid, rdata, rlast));
-        if (r_beat == 1) begin
-          memory_events[r_current.line].push_back('{kind: 5, at: cycle});
-          read_ids_open[r_current.id] = 0;
+        if (index < 0) begin
+          fail($sformatf("memory R beat of ID %h with no read open", rid));
+        end else if (r_queue[index].beats == 1) begin
+          memory_events[r_queue[index].line].push_back('{kind: 5, at: cycle});
+          read_ids_open[r_queue[index].id] = 0;
           memory_reads_open--;
-          r_active = 0;
+          r_queue.delete(index);
+        end else begin
+          r_queue[index].beats++;
         end
-        r_beat++;
+        r_presented = 0;
       end
-      if (!r_active) begin
+      if (!r_presented) begin
         int pick;
         pick = pick_read(!slow, cycle + 1);
-        if (pick >= 0) begin
-          r_current = r_queue[pick];
-          r_queue.delete(pick);
-          r_active = 1;
-          r_beat   = 0;
+        if (pick >= 0 && (!slow || pass(80))) begin
+          if (r_open_first && r_queue[pick].id != r_current_id)
+            memory_r_interleaved++;
+          r_open_first = r_queue[pick].beats == 0;
+          r_presented  = 1;
+          r_current_id = r_queue[pick].id;
+          rvalid <= 1;
+          rid    <= 4'(r_queue[pick].id);
+          rdata  <= r_queue[pick].data[r_queue[pick].beats];
+          rlast  <= r_queue[pick].beats == 1;
+        end else begin
+          rvalid <= 0;
         end
-      end
-      if (r_active && (!slow || pass(80) || (rvalid && !rready))) begin
-        rvalid <= 1;
-        rid    <= 4'(r_current.id);
-        rdata  <= r_current.data[r_beat];
-        rlast  <= r_beat == 1;
-      end else begin
-        rvalid <= 0;
       end
 
       // ready

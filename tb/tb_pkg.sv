@@ -12,6 +12,7 @@ package tb_pkg;
   longint requests_taken = 0;
   longint snoops_taken = 0;
   longint copy_hits = 0;
+  longint shared_id_answers = 0;
   int     flushes_done = 0;
   bit     trace = 0;
 
@@ -112,6 +113,12 @@ package tb_pkg;
     return board::oldest_read();
   endfunction
 
+  // A bank read could return value, with no side effect on the scoreboard.
+  function automatic bit read_possible(int core, bit [27:0] row, bit [127:0] value, longint issue,
+                                       longint response);
+    return board::read_possible(core, row, value, issue, response);
+  endfunction
+
   function automatic void row_prune(bit [27:0] row);
     board::row_prune(row);
   endfunction
@@ -185,6 +192,7 @@ package tb_pkg;
     bit         install;
     int         delay;
     int         tag;
+    int         id;           // -1 for a free ID of the bench's choice
   } op_t;
 
   typedef struct {
@@ -241,6 +249,7 @@ package tb_pkg;
   int  memory_ready_percent = 70;
   int  memory_aw_count = 0;
   int  memory_ar_count = 0;
+  int  memory_r_interleaved = 0;
   int  memory_writes_open = 0;
   int  memory_reads_open = 0;
   int  memory_ar_lines [bit [26:0]];
@@ -251,6 +260,14 @@ package tb_pkg;
   } memory_event_t;
 
   memory_event_t memory_events [bit [26:0]][$];
+
+  // Write-back AWs in the order the memory took them
+  typedef struct {
+    bit [26:0] line;
+    longint    at;
+  } writeback_t;
+
+  writeback_t writeback_log [$];
 
   function automatic bit memory_event_between(bit [26:0] line, int kind, longint first, longint last);
     if (!memory_events.exists(line))
@@ -297,6 +314,7 @@ package tb_pkg;
       op.install = install;
       op.delay   = delay;
       op.tag     = op_tag;
+      op.id      = -1;
       core_queue[core].push_back(op);
       return op.tag;
     endfunction
@@ -372,6 +390,15 @@ package tb_pkg;
           if (read_open[c][i] < oldest)
             oldest = read_open[c][i];
       return oldest;
+    endfunction
+
+    static function bit read_possible(int core, bit [27:0] row, bit [127:0] value, longint issue,
+                                      longint response);
+      row_touch(row);
+      foreach (rows[row][i])
+        if (rows[row][i].value == value && candidate(row, i, core, issue, response, 1))
+          return 1;
+      return 0;
     endfunction
 
     static function void row_prune(bit [27:0] row);
