@@ -7,6 +7,7 @@ all: signoff
 
 include flow/flow.mk
 include model/model.mk
+include scripts/checks.mk
 
 # CHECKS RUN ON EVERY LANDING
 bench:

@@ -190,6 +190,7 @@ Rules of the memory port
 - A line address enters the outstanding-write table when the top's write-back queue takes the line from its bank, and leaves when its B returns. The table has 8 entries.
 - No AR and no AW of an uncached write is issued for a line (``addr[31:5]``) that is in the table. It waits until that line's B has returned. Two write-backs of one line can therefore never be outstanding together with a read or an uncached write of it.
 - A write of one line is issued only after any earlier write of the same line has received its B, so writes to one line reach memory in the order they were queued.
+- The write-back queue takes lines from the banks in rotating order, so a bank that keeps offering a line is served within the next four lines that the queue takes.
 
 Register port
 -------------

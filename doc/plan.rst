@@ -224,7 +224,7 @@ Latency and throughput budget
    * - spine crossing into the core response register
      - 7
 
-The first beat is at the core pin after 7 edges. The latency bound of 11 cycles (section Verification) leaves four cycles for registers that placement may add. A read hit that snoops takes the same path, since its beats do not wait for the acknowledge. A write hit that snoops takes 10 cycles plus the core's acknowledge delay, so no placement register may be added to the snoop loop.
+The first beat is at the core pin after 7 edges. The latency bound of 11 cycles (section Verification) leaves four cycles for registers that placement may add. A read hit that snoops takes the same path, since its beats do not wait for the acknowledge. The plan allowed a write hit that snoops 10 cycles plus the core's acknowledge delay. The RTL takes 13 cycles with an acknowledge in the cycle after the snoop is seen (measured by the bench's ``test=latency`` run), because the answer is sent from the miss engine once the snoop jobs are queued and the count is zero. No placement register may be added to the snoop loop. This latency has no bound in the requirements and is listed as a known weakness.
 
 Each bank returns a line every 2 cycles, which is 16 B a cycle. Four banks give 64 B a cycle, and each core response port then carries one beat every cycle. The core port takes a message from a lane in the same cycle as it is offered, so a single bank can also feed a single core at a beat a cycle. The take crosses the spine back to the bank in the cycle it is made, which is the second crossing of that cycle, as on the request side. One stalled core therefore holds up its lane for the other cores until it takes the message. The throughput figure is measured with each core streaming consecutive lines, which interleave over the four banks.
 

@@ -1,0 +1,135 @@
+PYTHON ?= python3
+OPENROAD ?= openroad -threads 4 -no_splash -exit
+STA ?= sta -threads 4 -no_splash -exit
+
+CHECKS := build/checks
+CHECK_BANK := build/l2c_bank
+CHECK_TOP := build/l2c
+
+# The checks read what the flow has built and never rebuild it, so they name no flow target as a prerequisite.
+# A missing input fails the check.
+
+.PHONY: own-checks reset-x reset-x-fails scan-shift scan-shift-bank scan-shift-top scan-shift-fails \
+	insertion-delay insertion-delay-bank insertion-delay-top trunk-rule trunk-rule-fails utilization utilization-fails flat-timing
+
+own-checks: reset-x reset-x-fails scan-shift scan-shift-fails insertion-delay trunk-rule trunk-rule-fails \
+	utilization utilization-fails flat-timing
+
+# Run a check on a bad input, and pass only if it fails with the expected message.
+define expect_failure
+	@mkdir -p $(CHECKS)
+	@if $(1) > $(CHECKS)/$(2).log 2>&1; then cat $(CHECKS)/$(2).log; echo "$(2): the check passed a bad input"; exit 1; fi
+	@grep -qF -- "$(3)" $(CHECKS)/$(2).log || { cat $(CHECKS)/$(2).log; echo "$(2): no message '$(3)'"; exit 1; }
+endef
+
+# RESET-X
+# Icarus 13 rejects the RTL's variable indices into packed struct arrays, so by default it simulates the RTL as
+# read_slang elaborates it. RESET_X_READER=icarus has Icarus read the RTL itself.
+RESET_X_READER ?= yosys
+
+reset-x:
+	$(PYTHON) scripts/check_reset_x.py --design designs/l2c.json --reader $(RESET_X_READER) --work $(CHECKS)/reset_x
+
+reset-x-fails:
+	$(call expect_failure,$(PYTHON) scripts/check_reset_x.py --design tests/cases/reset_x_unknown/design.json \
+		--work $(CHECKS)/reset_x_fails,reset-x-fails,control output in_ready is unknown after reset)
+	@echo "reset-x-fails: the unreset ready flag was found as expected"
+
+# SCAN-SHIFT
+# Each level's final netlist once it has one, and a netlist written from its placed database before. The top is
+# simulated with the bank's netlist under each bank instance.
+stage_of = $(if $(wildcard $(1)/6_final.v),final,place)
+netlist_of = $(if $(wildcard $(1)/6_final.v),$(1)/6_final.v,$(CHECKS)/scan_shift/$(notdir $(1)).place.v)
+write_placed_netlist = $(if $(filter place,$(call stage_of,$(1))),DATABASE=$(1)/3_place.odb \
+	NETLIST=$(call netlist_of,$(1)) $(OPENROAD) scripts/write_netlist.tcl > $(CHECKS)/scan_shift/$(notdir $(1)).netlist.log,true)
+
+scan-shift: scan-shift-bank scan-shift-top
+
+scan-shift-bank:
+	@mkdir -p $(CHECKS)/scan_shift
+	$(call write_placed_netlist,$(CHECK_BANK))
+	$(PYTHON) scripts/check_scan_shift.py --top l2c_bank --stage $(call stage_of,$(CHECK_BANK)) \
+		--netlist $(call netlist_of,$(CHECK_BANK)) --report l2c_bank=$(CHECK_BANK)/reports/scan_chains.txt \
+		--clock clk_core --high rst_n --work $(CHECKS)/scan_shift/l2c_bank
+
+scan-shift-top: scan-shift-bank
+	$(call write_placed_netlist,$(CHECK_TOP))
+	$(PYTHON) scripts/check_scan_shift.py --top l2c --stage "$(call stage_of,$(CHECK_TOP)), bank $(call stage_of,$(CHECK_BANK))" \
+		--netlist $(call netlist_of,$(CHECK_TOP)) --netlist $(call netlist_of,$(CHECK_BANK)) \
+		--report l2c=$(CHECK_TOP)/reports/scan_chains.txt --report l2c_bank=$(CHECK_BANK)/reports/scan_chains.txt \
+		--clock clk_core --clock clk_reg --high rst_core_n --high rst_reg_n --work $(CHECKS)/scan_shift/l2c
+
+scan-shift-fails:
+	$(call expect_failure,$(PYTHON) scripts/check_scan_shift.py --top scan_pair \
+		--netlist tests/cases/scan_shift_broken_chain/scan_pair.v \
+		--report scan_pair=tests/cases/scan_shift_broken_chain/scan_chains.txt --clock clk_core --high rst_n \
+		--work $(CHECKS)/scan_shift_fails,scan-shift-fails,chain 1 breaks after chain1.first)
+	@grep -qF "chain 1: the pattern does not emerge at scan_out[1] after 3 cycles" $(CHECKS)/scan-shift-fails.log \
+		|| { cat $(CHECKS)/scan-shift-fails.log; echo "scan-shift-fails: the simulation passed the broken chain"; exit 1; }
+	@grep -qF "chain 0: 67 bits emerge at scan_out[0] after 2 cycles" $(CHECKS)/scan-shift-fails.log \
+		|| { cat $(CHECKS)/scan-shift-fails.log; echo "scan-shift-fails: the whole chain did not pass"; exit 1; }
+	@echo "scan-shift-fails: the broken chain was found by trace and by simulation as expected"
+
+# INSERTION-DELAY
+# Each level from its latest database after the tree, with that stage's parasitics where the flow extracted them.
+# The top counts the banks' latency from their timing views until both levels are final, and is then read flat.
+latest_tree = $(firstword $(wildcard $(1)/6_final.odb $(1)/5_route.odb $(1)/4_cts.odb) $(1)/4_cts.odb)
+both_final = $(and $(wildcard $(CHECK_TOP)/6_final.v),$(wildcard $(CHECK_TOP)/6_final.spef),\
+	$(wildcard $(CHECK_BANK)/6_final.v),$(wildcard $(CHECK_BANK)/6_final.spef))
+insertion_database = DATABASE=$(call latest_tree,$(1)) SPEF=$(wildcard $(patsubst %.odb,%.spef,$(call latest_tree,$(1))))
+
+insertion-delay: insertion-delay-bank insertion-delay-top
+
+insertion-delay-bank:
+	@mkdir -p $(CHECKS)/insertion_delay
+	BLOCK=l2c_bank $(call insertion_database,$(CHECK_BANK)) OUT=$(CHECKS)/insertion_delay/l2c_bank.txt \
+		$(OPENROAD) scripts/check_insertion_delay.tcl > $(CHECKS)/insertion_delay/l2c_bank.log 2>&1 \
+		|| { grep -v "^Warning" $(CHECKS)/insertion_delay/l2c_bank.log | tail -30; exit 1; }
+	@tail -1 $(CHECKS)/insertion_delay/l2c_bank.txt
+
+insertion-delay-top:
+	@mkdir -p $(CHECKS)/insertion_delay
+	BLOCK=l2c OUT=$(CHECKS)/insertion_delay/l2c.txt \
+		$(if $(both_final),$(STA),$(call insertion_database,$(CHECK_TOP)) $(OPENROAD)) scripts/check_insertion_delay.tcl \
+		> $(CHECKS)/insertion_delay/l2c.log 2>&1 || { grep -v "^Warning" $(CHECKS)/insertion_delay/l2c.log | tail -30; exit 1; }
+	@tail -1 $(CHECKS)/insertion_delay/l2c.txt
+
+# TRUNK-RULE
+# Each level's routed database. Both levels' reports go into build/checks/trunk_rule.txt, which is handed off.
+trunk_source = $(if $(wildcard $(1)/6_final.def),--def $(1)/6_final.def,--database $(1)/5_route.odb)
+
+trunk-rule:
+	@mkdir -p $(CHECKS)/trunk_rule
+	@status=0; \
+	$(PYTHON) scripts/check_trunk_rule.py $(call trunk_source,$(CHECK_BANK)) --clock clk_core \
+		--out $(CHECKS)/trunk_rule/l2c_bank.txt || status=1; \
+	$(PYTHON) scripts/check_trunk_rule.py $(call trunk_source,$(CHECK_TOP)) --clock clk_core --clock clk_reg \
+		--lef $(CHECK_BANK)/views/l2c_bank.lef --liberty $(CHECK_BANK)/views/l2c_bank_slow.lib \
+		--out $(CHECKS)/trunk_rule/l2c.txt || status=1; \
+	cat $(CHECKS)/trunk_rule/l2c_bank.txt $(CHECKS)/trunk_rule/l2c.txt > $(CHECKS)/trunk_rule.txt; \
+	exit $$status
+
+trunk-rule-fails:
+	$(call expect_failure,$(PYTHON) scripts/check_trunk_rule.py --def tests/cases/trunk_rule_metal3/clock_tree.def \
+		--clock clk_core --out $(CHECKS)/trunk_rule_fails.txt,trunk-rule-fails,layer root_out wire on Metal3)
+	@grep -qF "trunk-rule: FAIL 1 trunk segments lie outside Metal4 and Metal5" $(CHECKS)/trunk-rule-fails.log \
+		|| { cat $(CHECKS)/trunk-rule-fails.log; echo "trunk-rule-fails: no verdict on the Metal3 trunk"; exit 1; }
+	@echo "trunk-rule-fails: the trunk on Metal3 was found as expected"
+
+# UTILIZATION
+# The specification's figure is taken on the routed bank. Before routing the latest database stands in, and the
+# report says so.
+UTILIZATION_DB = $(firstword $(wildcard $(CHECK_BANK)/6_final.odb $(CHECK_BANK)/5_route.odb $(CHECK_BANK)/4_cts.odb \
+	$(CHECK_BANK)/3_place.odb) $(CHECK_BANK)/6_final.odb)
+
+utilization:
+	$(PYTHON) scripts/check_utilization.py --block l2c_bank --database $(UTILIZATION_DB) --out $(CHECKS)/utilization.txt
+
+utilization-fails:
+	$(call expect_failure,$(PYTHON) scripts/check_utilization.py --block l2c_bank \
+		--def tests/cases/utilization_low/l2c_bank.def,utilization-fails,is outside 52 +- 2%)
+	@echo "utilization-fails: the nearly empty bank was rejected as expected"
+
+# FLAT-TIMING
+flat-timing:
+	STA="$(STA)" $(PYTHON) scripts/check_flat_timing.py --work $(CHECKS)/flat_timing --out $(CHECKS)/flat_timing.txt
