@@ -625,6 +625,7 @@ module l2c_tb;
   task automatic defaults();
     memory_profile     = MEMORY_UNLOADED;
     memory_aw_hold     = 0;
+    memory_aw_gap      = 0;
     memory_b_delay_min = 4;
     memory_b_delay_max = 40;
     memory_r_delay_max = 30;
@@ -2148,6 +2149,74 @@ module l2c_tb;
     memory_b_delay_max   = 40;
   endtask
 
+  // All four walkers flush a fully dirty cache while AWREADY drops for 2 or
+  // 4 cycles after each AW. A line's buffer in the queue frees when its
+  // first W beat leaves, after the AW, so the queue waits 1 or 3 cycles
+  // between lines. Until the first bank's last write-back every bank has a
+  // line to offer. Besides the four lines of one rotation, a line can reach
+  // memory behind the two held in the queue's line buffers, so a bank may
+  // see 4 + 2 other banks' write-backs between two of its own.
+  localparam int ROTATION_SLACK_LINES = 2;
+
+  task automatic case_writeback_order();
+    int        gaps [2] = '{2, 4};
+    bit [31:0] base;
+    bit [31:0] limit;
+    longint    cycles;
+    int        last [4];
+    int        stop;
+    int        others [4];
+    int        worst [4];
+    int        bank;
+    int        reported;
+    base  = line_addr(16'h200, 0);
+    limit = line_addr(16'h20f, 127);
+    mode_write_row(16, 64'h0000_0000_5555_5555);
+    for (int pass = 0; pass < 2 + loop_base; pass++) begin
+      for (int k = 0; k < 2048 + loop_base; k++)
+        void'(write(k % 4, base + 32'(k) * 32));
+      wait_idle();
+      writeback_log.delete();
+      memory_aw_gap = gaps[pass];
+      flush(base, limit, 256, 0, cycles);
+      memory_aw_gap = 0;
+
+      // Judged up to the first bank's last write-back
+      for (int b = 0; b < 4 + loop_base; b++)
+        last[b] = -1;
+      foreach (writeback_log[i])
+        last[writeback_log[i].line[1:0]] = i;
+      stop = writeback_log.size();
+      for (int b = 0; b < 4 + loop_base; b++)
+        stop = last[b] < stop ? last[b] : stop;
+      if (stop < 0)
+        fail($sformatf("writeback_order: a bank wrote back no line in the flush with AWREADY gaps of %0d", gaps[pass]));
+      for (int b = 0; b < 4 + loop_base; b++) begin
+        others[b] = 0;
+        worst[b]  = 0;
+      end
+      reported = 0;
+      for (int i = 0; i <= stop; i++) begin
+        bank = writeback_log[i].line[1:0];
+        for (int b = 0; b < 4 + loop_base; b++) begin
+          if (b == bank)
+            continue;
+          others[b]++;
+          worst[b] = others[b] > worst[b] ? others[b] : worst[b];
+          if (others[b] > 4 + ROTATION_SLACK_LINES && !reported) begin
+            reported = 1;
+            fail($sformatf("writeback_order: bank %0d saw %0d other write-backs in a row up to AW %h at %0d, AWREADY gaps of %0d",
+                           b, others[b], {writeback_log[i].line, 5'h0}, writeback_log[i].at, gaps[pass]));
+          end
+        end
+        others[bank] = 0;
+      end
+      $display("writeback_order: AWREADY gaps of %0d, %0d of %0d write-backs judged, most others between a bank's own %0d %0d %0d %0d, flush %0d cycles",
+               gaps[pass], stop + 1, writeback_log.size(), worst[0], worst[1], worst[2], worst[3], cycles);
+      check_flushed(base, limit, flush_started, "writeback_order: memory after the flush");
+    end
+  endtask
+
   task automatic review_case(string name);
     if (case_name != "" && case_name != name)
       return;
@@ -2174,6 +2243,7 @@ module l2c_tb;
       "flush_registers": case_flush_registers();
       "duplicate_ids": case_duplicate_ids();
       "writeback_stalls": case_writeback_stalls();
+      "writeback_order": case_writeback_order();
       default: fail($sformatf("no case %s", name));
     endcase
     wait_idle();
@@ -2192,7 +2262,8 @@ module l2c_tb;
   endtask
 
   task automatic test_rules();
-    string names [$] = '{"fairness", "window_progress", "flush_registers", "duplicate_ids", "writeback_stalls"};
+    string names [$] = '{"fairness", "window_progress", "flush_registers", "duplicate_ids", "writeback_stalls",
+                         "writeback_order"};
     for (int i = 0; i < names.size() + loop_base; i++)
       review_case(names[i]);
     if (rst_core_n && clears_done) begin

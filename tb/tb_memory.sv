@@ -68,6 +68,7 @@ module tb_memory
   bit      r_presented;
   int      r_current_id;
   bit      r_open_first;
+  int      aw_gap_left;
 
   assign bresp = 2'b00;
   assign rresp = 2'b00;
@@ -129,6 +130,7 @@ module tb_memory
       b_presented  = 0;
       r_presented  = 0;
       r_open_first = 0;
+      aw_gap_left  = 0;
       awready <= 0;
       wready  <= 0;
       arready <= 0;
@@ -177,6 +179,7 @@ module tb_memory
         write_ids_open[awid] = 1;
         memory_writes_open++;
         memory_aw_count++;
+        aw_gap_left = memory_aw_gap;
       end
 
       // w
@@ -306,8 +309,10 @@ module tb_memory
       // ready
       if (memory_aw_hold > 0)
         memory_aw_hold--;
-      awready <= memory_aw_hold == 0 && (!slow || pass(memory_ready_percent));
+      awready <= memory_aw_hold == 0 && aw_gap_left == 0 && (!slow || pass(memory_ready_percent));
       wready  <= !slow || (pass(memory_ready_percent) && (write_queue.size() > 0 || (awvalid && awready)));
+      if (aw_gap_left > 0)
+        aw_gap_left--;
       arready <= !slow || pass(memory_ready_percent);
     end
   end

@@ -243,6 +243,7 @@ package tb_pkg;
 
   int  memory_profile = 0;
   int  memory_aw_hold = 0;
+  int  memory_aw_gap = 0;     // AWREADY low for this many cycles after each AW
   int  memory_b_delay_min = 4;
   int  memory_b_delay_max = 40;
   int  memory_r_delay_max = 30;
