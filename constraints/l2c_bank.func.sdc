@@ -13,8 +13,9 @@ set_max_fanout 8 [current_design]
 
 # DRIVERS AND LOADS
 set data_inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk_core]
+# The timing model is written without driving cells, since it would count them into every arc.
 if {![info exists ::env(TIMING_MODEL)]} {
+  set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk_core]
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
 }
 set_load 0.020 [all_outputs]

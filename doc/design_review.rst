@@ -86,7 +86,7 @@ The plan was reviewed by readers who got only the requirements and the plan and 
      - Flush done could be reported while flushed lines still waited in the top's queue or for their B, so a core reset just after done lost them.
      - high
      - Done waits for the walkers, the snoop counts, the bank buffers, the top's queue and the outstanding-write table.
-     - ``test=flush`` with a slow B and a core reset right after done, memory checked
+     - ``test=review`` (a flush with a slow B and a core reset right after done, memory checked), and the model case with AWREADY held low
    * - S5
      - A page changed from private to coherent left copies in the cores' own caches, which no snoop reaches.
      - medium

@@ -9,14 +9,18 @@ BANK := build/l2c_bank
 TOP := build/l2c
 
 KIT_FILES := $(KIT)/kit.tcl $(KIT)/grade.tcl $(KIT)/trunk_rule.tcl
+PYTHON_EXE ?= python3
+KIT_LEFS = $(shell sed -n 's/^set kit_\(tech_lef\|cell_lef\) //p; s/^set kit_sram_lefs {\(.*\)}/\1/p' $(KIT)/kit.tcl 2>/dev/null)
+KIT_GDS = $(shell sed -n 's/^set kit_cell_gds //p; s/^set kit_sram_gds {\(.*\)}/\1/p' $(KIT)/kit.tcl 2>/dev/null)
+BANK_STREAM = $(foreach lef,$(KIT_LEFS),--lef $(lef)) $(foreach gds,$(KIT_GDS),--gds $(gds))
 LIB_RTL := $(wildcard rtl/lib/*.sv)
 BANK_RTL := $(LIB_RTL) $(wildcard rtl/bank/*.sv)
 TOP_RTL := $(BANK_RTL) $(wildcard rtl/top/*.sv)
 ROLES := slow typical fast
 BANK_VIEWS := $(BANK)/views/l2c_bank.lef $(foreach role,$(ROLES),$(BANK)/views/l2c_bank_$(role).lib)
 
-.PHONY: FORCE kit bank-synth bank-floorplan bank-place bank-views top-synth top-floorplan top-place \
-	ci-flow check-floorplan check-floorplan-fails
+.PHONY: FORCE kit bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-final bank-views \
+	top-synth top-floorplan top-place top-cts top-grt top-route top-final ci-flow check-floorplan check-floorplan-fails
 
 # Run a stage, keeping its log, and show the log's end when it fails.
 define run_stage
@@ -29,13 +33,16 @@ endef
 kit: $(KIT)/kit.tcl
 
 $(KIT)/stamps/grade: FORCE
-	@$(STAMP) $@ scripts/grade_kit.py --value "$(PDK_ROOT)"
+	@$(STAMP) $@ scripts/grade_kit.py --value "$(PDK_ROOT)" --value "$(FLOW_HOME)"
 
 $(KIT_FILES) &: $(KIT)/stamps/grade
 	$(PYTHON) scripts/grade_kit.py --out $(KIT)
 
 # BANK
-FLOW_COMMON := flow/lib/common.tcl flow/lib/parasitics.tcl $(KIT_FILES)
+FLOW_COMMON := flow/lib/common.tcl flow/lib/parasitics.tcl flow/lib/report.tcl $(KIT_FILES)
+STREAM_GDS = $(PYTHON_EXE) scripts/stream_gds.py --tech $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
+	--map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+LAYOUT_IMAGE = $(PYTHON_EXE) scripts/layout_image.py --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 BANK_SETTINGS := flow/l2c_bank/setup.tcl constraints/l2c_bank.func.sdc
 
 bank-synth: $(BANK)/1_synth.v
@@ -63,8 +70,41 @@ $(BANK)/stamps/3_place: $(BANK)/2_floorplan.odb FORCE
 $(BANK)/3_place.odb: $(BANK)/stamps/3_place
 	$(call run_stage,BLOCK=l2c_bank $(OPENROAD) flow/lib/place.tcl,$@)
 
-$(BANK)/stamps/views: $(BANK)/3_place.odb FORCE
-	@$(STAMP) $@ $(BANK)/3_place.odb flow/lib/views.tcl $(BANK_SETTINGS) $(FLOW_COMMON)
+$(BANK)/stamps/4_cts: $(BANK)/3_place.odb FORCE
+	@$(STAMP) $@ $(BANK)/3_place.odb flow/lib/cts.tcl flow/lib/clock.tcl $(BANK_SETTINGS) $(FLOW_COMMON)
+
+$(BANK)/4_cts.odb: $(BANK)/stamps/4_cts
+	$(call run_stage,BLOCK=l2c_bank $(OPENROAD) flow/lib/cts.tcl,$@)
+
+$(BANK)/stamps/5_1_grt: $(BANK)/4_cts.odb FORCE
+	@$(STAMP) $@ $(BANK)/4_cts.odb flow/lib/grt.tcl $(BANK_SETTINGS) $(FLOW_COMMON)
+
+$(BANK)/5_1_grt.odb: $(BANK)/stamps/5_1_grt
+	$(call run_stage,BLOCK=l2c_bank $(OPENROAD) flow/lib/grt.tcl,$@)
+
+$(BANK)/stamps/5_route: $(BANK)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $(BANK)/5_1_grt.odb flow/lib/route.tcl flow/lib/clock.tcl $(BANK_SETTINGS) $(FLOW_COMMON)
+
+$(BANK)/5_route.odb: $(BANK)/stamps/5_route
+	$(call run_stage,BLOCK=l2c_bank $(OPENROAD) flow/lib/route.tcl,$@)
+
+$(BANK)/stamps/6_final: $(BANK)/5_route.odb FORCE
+	@$(STAMP) $@ $(BANK)/5_route.odb flow/lib/final.tcl scripts/stream_gds.py scripts/layout_image.py $(BANK_SETTINGS) \
+		$(FLOW_COMMON)
+
+$(BANK)/6_final.odb $(BANK)/6_final.def $(BANK)/6_final.v $(BANK)/6_final.spef $(BANK)/6_final.gds &: $(BANK)/stamps/6_final
+	$(call run_stage,BLOCK=l2c_bank $(OPENROAD) flow/lib/final.tcl,$(BANK)/6_final.odb)
+	$(call run_stage,$(STREAM_GDS) --def $(BANK)/6_final.def --top l2c_bank $(BANK_STREAM),$(BANK)/6_final.gds)
+	$(call run_stage,$(LAYOUT_IMAGE) --gds $(BANK)/6_final.gds --out $(BANK)/reports/6_final.layout.png \
+		--congestion $(BANK)/reports/5_1_grt.congestion.rpt,$(BANK)/reports/6_final.layout.png)
+
+bank-cts: $(BANK)/4_cts.odb
+bank-grt: $(BANK)/5_1_grt.odb
+bank-route: $(BANK)/5_route.odb
+bank-final: $(BANK)/6_final.gds
+
+$(BANK)/stamps/views: $(BANK)/6_final.odb FORCE
+	@$(STAMP) $@ $(BANK)/6_final.odb $(BANK)/6_final.spef flow/lib/views.tcl $(BANK_SETTINGS) $(FLOW_COMMON)
 
 $(BANK_VIEWS) &: $(BANK)/stamps/views
 	$(call run_stage,BLOCK=l2c_bank CORNER_ROLE=slow TIMING_MODEL=1 $(OPENROAD) flow/lib/views.tcl,$(BANK)/views/slow)
@@ -97,6 +137,39 @@ $(TOP)/stamps/3_place: $(TOP)/2_floorplan.odb FORCE
 
 $(TOP)/3_place.odb: $(TOP)/stamps/3_place
 	$(call run_stage,BLOCK=l2c $(OPENROAD) flow/lib/place.tcl,$@)
+
+$(TOP)/stamps/4_cts: $(TOP)/3_place.odb FORCE
+	@$(STAMP) $@ $(TOP)/3_place.odb $(BANK_VIEWS) flow/lib/cts.tcl flow/lib/clock.tcl $(TOP_SETTINGS) $(FLOW_COMMON)
+
+$(TOP)/4_cts.odb: $(TOP)/stamps/4_cts
+	$(call run_stage,BLOCK=l2c $(OPENROAD) flow/lib/cts.tcl,$@)
+
+$(TOP)/stamps/5_1_grt: $(TOP)/4_cts.odb FORCE
+	@$(STAMP) $@ $(TOP)/4_cts.odb flow/lib/grt.tcl flow/lib/block_antennas.tcl $(TOP_SETTINGS) $(FLOW_COMMON)
+
+$(TOP)/5_1_grt.odb: $(TOP)/stamps/5_1_grt
+	$(call run_stage,BLOCK=l2c $(OPENROAD) flow/lib/grt.tcl,$@)
+
+$(TOP)/stamps/5_route: $(TOP)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $(TOP)/5_1_grt.odb flow/lib/route.tcl flow/lib/clock.tcl $(TOP_SETTINGS) $(FLOW_COMMON)
+
+$(TOP)/5_route.odb: $(TOP)/stamps/5_route
+	$(call run_stage,BLOCK=l2c $(OPENROAD) flow/lib/route.tcl,$@)
+
+$(TOP)/stamps/6_final: $(TOP)/5_route.odb $(BANK)/6_final.gds FORCE
+	@$(STAMP) $@ $(TOP)/5_route.odb $(BANK)/6_final.gds flow/lib/final.tcl scripts/stream_gds.py $(TOP_SETTINGS) $(FLOW_COMMON)
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final.gds &: $(TOP)/stamps/6_final
+	$(call run_stage,BLOCK=l2c $(OPENROAD) flow/lib/final.tcl,$(TOP)/6_final.odb)
+	$(call run_stage,$(STREAM_GDS) --def $(TOP)/6_final.def --top l2c $(BANK_STREAM) --lef $(BANK)/views/l2c_bank.lef \
+		--gds $(BANK)/6_final.gds,$(TOP)/6_final.gds)
+	$(call run_stage,$(LAYOUT_IMAGE) --gds $(TOP)/6_final.gds --out $(TOP)/reports/6_final.layout.png \
+		--congestion $(TOP)/reports/5_1_grt.congestion.rpt,$(TOP)/reports/6_final.layout.png)
+
+top-cts: $(TOP)/4_cts.odb
+top-grt: $(TOP)/5_1_grt.odb
+top-route: $(TOP)/5_route.odb
+top-final: $(TOP)/6_final.gds
 
 # CI
 ci-flow: $(BANK)/reports/checks.func.txt $(BANK)/reports/checks.shift.txt check-floorplan check-floorplan-fails

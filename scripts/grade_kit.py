@@ -26,6 +26,7 @@ SRAMS = (
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_1P_1024x64_c2_bm_bist",
 )
+SRAM_CLOCK_PIN = "A_CLK"
 
 # Cells that the flow must never pick, beside those that the Liberty marks itself.
 # The clock gate is instantiated by its wrapper only, and the pads belong to the chip.
@@ -48,6 +49,15 @@ def tcl_list(items):
 
 
 # KIT FILES
+def flow_files(platform):
+    return {
+        "rcx_rules": existing(platform / "rcx_patterns.rules"),
+        "wire_rc": existing(platform / "setRC.tcl"),
+        "layout_tech": existing(platform / "sg13g2.lyt"),
+        "layer_map": existing(platform / "sg13g2.map"),
+    }
+
+
 def kit_files(root):
     cells = root / "libs.ref" / "sg13g2_stdcell"
     srams = root / "libs.ref" / "sg13g2_sram"
@@ -112,7 +122,7 @@ def check_tightening(files):
 
 
 # RUN-TIME VIEW
-def write_kit(out, root, files):
+def write_kit(out, root, files, platform):
     dont_use = sorted(set(liberty_dont_use(files["cell_lib_slow"])) | set(FLOW_DONT_USE))
     lines = [
         f"set kit_root {root}",
@@ -123,6 +133,7 @@ def write_kit(out, root, files):
         f"set kit_sram_lefs {tcl_list(files['sram_lef'])}",
         f"set kit_sram_gds {tcl_list(files['sram_gds'])}",
         f"set kit_srams {tcl_list(SRAMS)}",
+        f"set kit_sram_clock_pin {SRAM_CLOCK_PIN}",
         f"set kit_roles {tcl_list(CORNERS)}",
     ]
     for role, (cell_corner, _) in CORNERS.items():
@@ -130,10 +141,16 @@ def write_kit(out, root, files):
         lines.append(f"set kit_cell_lib({role}) {files[f'cell_lib_{role}']}")
         lines.append(f"set kit_sram_libs({role}) {tcl_list(files[f'sram_lib_{role}'])}")
     lines += [
+        f"set kit_rcx_rules {platform['rcx_rules']}",
+        f"set kit_wire_rc {platform['wire_rc']}",
+        f"set kit_layout_tech {platform['layout_tech']}",
+        f"set kit_layer_map {platform['layer_map']}",
         "set kit_site CoreSite",
         "set kit_tie_high {sg13g2_tiehi L_HI}",
         "set kit_tie_low {sg13g2_tielo L_LO}",
         "set kit_buffer {sg13g2_buf_1 A X}",
+        "set kit_antenna_cell sg13g2_antennanp",
+        "set kit_fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}",
         f"set kit_dont_use {tcl_list(dont_use)}",
         f"set kit_grade {out / 'grade.tcl'}",
         f"set kit_trunk_rule {out / 'trunk_rule.tcl'}",
@@ -165,8 +182,8 @@ set_max_transition -clock_path {MAX_CLOCK_TRANSITION} [all_clocks]
 
 
 def write_trunk_rule(out):
-    widths = " ".join(f"{layer}:{TRUNK_WIDTH:.2f}" for layer in TRUNK_LAYERS)
-    spacings = " ".join(f"{layer}:{TRUNK_SPACING:.2f}" for layer in TRUNK_LAYERS)
+    widths = " ".join(f"{layer} {TRUNK_WIDTH:.2f}" for layer in TRUNK_LAYERS)
+    spacings = " ".join(f"{layer} {TRUNK_SPACING:.2f}" for layer in TRUNK_LAYERS)
     text = f"""# CLOCK TRUNK
 set trunk_layers {tcl_list(TRUNK_LAYERS)}
 create_ndr -name clock_trunk -width {{{widths}}} -spacing {{{spacings}}}
@@ -178,14 +195,17 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="build/kit")
     args = parser.parse_args()
-    if "PDK_ROOT" not in os.environ:
-        fail("PDK_ROOT is not set")
+    for name in ("PDK_ROOT", "FLOW_HOME"):
+        if name not in os.environ:
+            fail(f"{name} is not set")
     root = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2"
     files = kit_files(root)
+    # The extraction rules and the stream-out technology of the flow's platform are read where they are installed.
+    platform = flow_files(Path(os.environ["FLOW_HOME"]) / "platforms" / "ihp-sg13g2")
     check_tightening(files)
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    write_kit(out, root, files)
+    write_kit(out, root, files, platform)
     write_grade(out)
     write_trunk_rule(out)
 

@@ -32,3 +32,24 @@ set scan_chains {clk_core {0 1 2} clk_reg {3}}
 
 # PLACEMENT
 set place_density 0.55
+
+# CLOCK TREE
+set trunk_layer_range Metal4-Metal5
+set cts_root_buffer sg13g2_buf_8
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4}
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 200
+set macro_clock_buffer sg13g2_buf_4
+set macro_clock_levels 2
+
+# TIMING REPAIR
+set setup_margin 0.0
+set hold_margin 0.04
+set max_utilization 95
+set hold_buffer_percent 40
+
+# ROUTING
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# The banks' abstracts carry no antenna values, so their pins get diodes before global routing.
+set antenna_block_inputs 1

@@ -66,7 +66,6 @@ place_macro -macro_name $data_high -location [list $data_high_x $data_y] -orient
 set tag_master [[ord::get_db] findMaster RM_IHPSG13_1P_256x64_c2_bm_bist]
 set tag_width [expr {double([$tag_master getWidth]) / $dbu}]
 set tag_height [expr {double([$tag_master getHeight]) / $dbu}]
-set pin_band 100.0
 set tag_macros [instances_of RM_IHPSG13_1P_256x64_c2_bm_bist]
 if {[llength $tag_macros] != 1} {
   error "expected one tag macro, found: $tag_macros"
@@ -77,7 +76,16 @@ place_macro -macro_name [lindex $tag_macros 0] -location [list $tag_x $tag_y] -o
 
 # ROWS AND KEEP-OUTS
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
-# The narrow gap between the data macros takes no cells.
-create_blockage -region [list $data_width $data_y $data_high_x $height]
+# The narrow gap between the data macros takes no cells. Its rows go too, since no TopMetal1 strap
+# crosses it and their rails would have no via stack.
+set gap_low [expr {round($data_width * $dbu)}]
+set gap_high [expr {round($data_high_x * $dbu)}]
+set gap_bottom [expr {round($data_y * $dbu)}]
+foreach row [$db_block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] < $gap_high && [$box xMax] > $gap_low && [$box yMax] > $gap_bottom} {
+    odb::dbRow_destroy $row
+  }
+}
 
 source flow/$block/pins.tcl

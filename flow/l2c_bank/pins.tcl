@@ -4,7 +4,8 @@ set db_block [ord::get_db_block]
 set dbu [$db_block getDbUnitsPerMicron]
 set die_width [expr {double([[$db_block getDieArea] xMax]) / $dbu}]
 set clock_x [expr {round($die_width / 2 / 0.48) * 0.48}]
-place_pin -pin_name clk_core -layer $clock_pin_layer -location [list $clock_x 0] -pin_size {0.40 2.0}
+# The location is the pin's centre, so the pin stands half its length inside the edge.
+place_pin -pin_name clk_core -layer $clock_pin_layer -location [list $clock_x 1.0] -pin_size {0.40 2.0}
 foreach bpin [[$db_block findBTerm clk_core] getBPins] {
   $bpin setPlacementStatus FIRM
 }

@@ -10,9 +10,13 @@ set block_libs {slow {} typical {} fast {}}
 # FLOORPLAN
 set aspect_ratio 2.0
 set utilization 0.52
-# Placement repair adds about 3% to the synthesized area with scan, and the clock tree and about 1,000 hold cells about 8% more.
-set area_growth 1.12
+# Placement repair adds about 4% to the synthesized area with scan, the clock tree about 7% and about 1,200 hold
+# cells about 6% more.
+set area_growth 1.17
 set macro_halo 10.0
+# Between the tag and data pin rows. Wires from the compare and capture logic leave it sideways around the tag
+# macro, so it is held a little above the planned 100 um.
+set pin_band 112.0
 # The data macro that holds bits [63:0], placed on the west.
 set data_low_pattern *data_low*
 set pin_layers {Metal2 Metal4}
@@ -26,3 +30,24 @@ set scan_chains {clk_core {0 1 2 3}}
 set place_density 0.62
 # Clock tree and hold cells still to come after placement, for the utilization check.
 set post_place_growth 1.08
+
+# CLOCK TREE
+set trunk_layer_range Metal4-Metal5
+set cts_root_buffer sg13g2_buf_8
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4}
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 200
+set macro_clock_buffer sg13g2_buf_4
+# The SRAMs hang two levels above the leaves, so that the DOUT capture flops are clocked after the SRAM.
+set macro_clock_levels 2
+
+# TIMING REPAIR
+set setup_margin 0.0
+set hold_margin 0.04
+set max_utilization 95
+set hold_buffer_percent 40
+
+# ROUTING
+# Metal3 keeps a little more than the usual half, since the wires around the tag macro's corners crowd it.
+set route_adjustments {Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.15}

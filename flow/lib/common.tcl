@@ -3,6 +3,7 @@ set block $::env(BLOCK)
 set out build/$block
 file mkdir $out/reports
 source flow/$block/setup.tcl
+source flow/lib/report.tcl
 
 proc read_libraries {roles} {
   global kit_cell_lib kit_sram_libs block_libs
@@ -29,9 +30,11 @@ proc read_physical {} {
   }
 }
 
-# A stage reads the database, the Liberty of each corner and the functional constraints.
-proc open_stage {database {roles slow}} {
+# A stage reads the database, the Liberty of each corner and the functional constraints. Once the tree is
+# built, the constraints time its clocks as propagated and take the port budgets from its mean arrival.
+proc open_stage {database {roles slow} {tree_built 0}} {
   global block
+  set ::clock_tree_built $tree_built
   define_corners {*}$roles
   read_libraries $roles
   read_db $database
@@ -40,18 +43,13 @@ proc open_stage {database {roles slow}} {
   apply_dont_use
 }
 
-proc report_stage {stage} {
-  global out
-  set summary [open $out/reports/$stage.summary w]
-  puts $summary "wns [format %.3f [sta::worst_slack -max]]"
-  puts $summary "tns [format %.3f [sta::total_negative_slack -max]]"
-  puts $summary "hold_wns [format %.3f [sta::worst_slack -min]]"
-  puts $summary "cell_area [format %.0f [expr {[rsz::design_area] * 1e12}]]"
-  close $summary
-  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
-    -fields {slew capacitance fanout} -digits 3 > $out/reports/$stage.setup.rpt
-  report_checks -path_delay max -group_path_count 200 -format end > $out/reports/$stage.endpoints.rpt
-  report_tns > $out/reports/$stage.tns.rpt
-  report_wns > $out/reports/$stage.wns.rpt
-  report_design_area > $out/reports/$stage.area.rpt
+# Parasitics of the routed wires from the platform's extraction rules, read for every corner.
+proc extract_stage {stage} {
+  global out kit_rcx_rules
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit_rcx_rules
+  write_spef $out/$stage.spef
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $out/$stage.spef
+  }
 }

@@ -12,12 +12,71 @@ source flow/$block/pins.tcl
 # SCAN CHAINS
 scan_stitch $scan_chains $out/reports/scan_chains.txt
 
+# TIE CELLS
+# Synthesis leaves one tie cell of each kind. Its loads are cut into groups of 8 by place, and each group gets
+# a copy of the cell at its centre.
+proc share_tie_cells {cell port fanout} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set copies 0
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $master} continue
+    set net [[$inst findITerm $port] getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm [expr {$y / 40000}] $x]
+    }
+    set loads [lsort -integer -index 1 [lsort -integer -index 2 $loads]]
+    for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
+      set group [lrange $loads $first [expr {$first + $fanout - 1}]]
+      if {$first == 0} {
+        set driver $inst
+      } else {
+        set driver [odb::dbInst_create $block $master "${cell}_share_$copies"]
+        set shared [odb::dbNet_create $block "${cell}_share_${copies}_net"]
+        [$driver findITerm $port] connect $shared
+        foreach load $group {
+          set iterm [lindex $load 0]
+          $iterm disconnect
+          $iterm connect $shared
+        }
+        incr copies
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign [[[lindex $load 0] getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $driver setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $driver setPlacementStatus PLACED
+    }
+  }
+  return $copies
+}
+foreach tie [list $kit_tie_high $kit_tie_low] {
+  puts "tie cells: [share_tie_cells {*}$tie 8] copies of [lindex $tie 0]"
+}
+global_connect
+
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own. The scan controls are freed from their case analysis
+# until design repair, so that they get port buffers and a buffer tree within the fanout limit too.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+buffer_ports -inputs -outputs
+
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+# Routability-driven, since the wires that leave the band between the macros crowd its corners.
+global_placement -timing_driven -routability_driven -density $place_density
 
 # DESIGN REPAIR
 estimate_parasitics -placement
 repair_design
+read_sdc constraints/$block.func.sdc
 detailed_placement
 report_stage 3_place_repair_design
 

@@ -5,10 +5,10 @@ file mkdir $out/views
 # Each corner's model comes from a session with that corner alone, since with several loaded the fast model
 # takes the slow clock-to-output. The constraints are read without driving cells (TIMING_MODEL), which the
 # model would otherwise count into every arc.
-open_stage $out/3_place.odb $role
+open_stage $out/6_final.odb $role 1
+read_spef $out/6_final.spef
 # The top derates the model's arcs as it derates any cell, so the model itself is written without derates.
 unset_timing_derate
-estimate_parasitics -placement
 write_timing_model -library_name ${block}_$kit_corner($role) -cell_name $block $out/views/${block}_$role.lib
 
 if {$role eq "slow"} {

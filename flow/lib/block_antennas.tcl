@@ -1,0 +1,37 @@
+# DIODES AT HARDENED BLOCKS
+# A hardened block's abstract has no antenna values, so the checker can't see the gates behind its inputs nor
+# the drivers behind its outputs. A diode stands beside each of its input pins and beside each gate that one of
+# its outputs drives.
+set block_diode_master [[ord::get_db] findMaster $kit_antenna_cell]
+set block_diodes 0
+proc add_diode {net x y} {
+  global block_diode_master block_diodes
+  set diode [odb::dbInst_create [ord::get_db_block] $block_diode_master "block_diode_$block_diodes"]
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  incr block_diodes
+}
+
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock] || [lsearch -exact $hard_blocks [[$inst getMaster] getName]] < 0} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        add_diode $net $x $y
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {$load eq $iterm || ![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+        lassign [[$load getInst] getLocation] x y
+        add_diode $net $x $y
+      }
+    }
+  }
+}
+puts "block diodes: $block_diodes"
+detailed_placement
+global_connect

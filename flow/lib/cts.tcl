@@ -1,0 +1,52 @@
+source flow/lib/common.tcl
+source flow/lib/clock.tcl
+open_stage $out/3_place.odb {slow fast}
+set_routing_layers -signal $signal_layers -clock $trunk_layer_range
+set detached [detach_macro_clocks]
+
+# CLOCK TREE
+# The kit's fanout limit of 8 holds on the clock too, so leaf clusters take at most 8 sinks.
+repair_clock_inverters
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance -repair_clock_nets -apply_ndr none
+
+# MACRO CLOCKS
+set attached [attach_macro_clocks $detached $macro_clock_buffer $macro_clock_levels]
+set attached_file [open $out/reports/macro_clocks.txt w]
+puts $attached_file [join $attached \n]
+close $attached_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+global_connect
+report_stage 4_cts_tree
+
+# TRUNK RULE
+source $kit_trunk_rule
+set trunk_nets [trunk_nets]
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net $net
+}
+set trunk_file [open $out/reports/trunk_nets.txt w]
+puts $trunk_file [join [lsort $trunk_nets] \n]
+close $trunk_file
+
+# PORT BUDGETS
+# The constraints are read again with the tree built, so that the port budgets count from its mean arrival.
+set ::clock_tree_built 1
+read_sdc constraints/$block.func.sdc
+estimate_parasitics -placement
+
+# TIMING REPAIR
+# Setup is repaired at the slow corner and hold at both, with a small margin for the routed parasitics.
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement -verbose
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+report_stage 4_cts [list trunk_nets [llength $trunk_nets]]
+write_db $out/4_cts.odb

@@ -1,0 +1,62 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+
+import klayout.db as db
+
+
+def fail(message):
+    print(f"stream_gds: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--tech", required=True)
+    parser.add_argument("--map", dest="layer_map", required=True)
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--gds", action="append", default=[])
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    # DEF
+    # The LEF files are named in full, since the technology's own LEF paths count from the DEF's folder.
+    tech = db.Technology()
+    tech.load(args.tech)
+    options = tech.load_layout_options
+    options.lefdef_config.map_file = args.layer_map
+    options.lefdef_config.lef_files = args.lef
+    options.lefdef_config.read_lef_with_def = False
+    layout = db.Layout()
+    layout.read(args.def_file, options)
+    top = layout.cell(args.top)
+    if top is None:
+        fail(f"no cell {args.top} in {args.def_file}")
+
+    # CELL LAYOUTS
+    # The abstracts that the DEF placed are emptied and filled again from the cells' own GDS.
+    for cell in layout.each_cell():
+        if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+            cell.clear()
+    for path in args.gds:
+        layout.read(path)
+
+    result = db.Layout()
+    result.dbu = layout.dbu
+    result.create_cell(args.top).copy_tree(top)
+    empty = [cell.name for cell in result.each_cell() if cell.is_empty() and cell.name != args.top]
+    # The kit's SRAM layouts hold empty placeholder cells of their own bit array.
+    empty = [name for name in empty if not name.startswith("RM_IHPSG13_1P_BITKIT_")]
+    if empty:
+        fail(f"cells without a layout: {' '.join(sorted(empty))}")
+    orphans = [cell.name for cell in result.each_cell() if cell.name != args.top and cell.parent_cells() == 0]
+    if orphans:
+        fail(f"cells outside the top cell: {' '.join(sorted(orphans))}")
+    result.write(args.out)
+    print(f"stream_gds: wrote {args.out} with {sum(1 for _ in result.each_cell())} cells")
+
+
+if __name__ == "__main__":
+    main()
