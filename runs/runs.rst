@@ -1,0 +1,88 @@
+Runs
+====
+
+Each row is one run of the flow that decided something, in order. Setup is at the slow aged corner, hold at slow and fast. Figures before the clock tree use ideal clocks. Area is the placed standard-cell area without fill. A run's record, where it has one, is named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 1
+     - both
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - top 31,607 cells
+     - First synthesis of both levels
+   * - 2
+     - both
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - top 18,225 cells, bank 12,763
+     - First synthesis of both levels
+   * - 3
+     - ``l2c_bank``
+     - placement, ``WB_ENTRIES`` = 4
+     - +0.65
+     - 0
+     - -0.58
+     -
+     -
+     - 281,775
+     -
+   * - 4
+     - ``l2c``
+     - placement
+     - +0.77
+     - 0
+     - -0.49
+     -
+     -
+     - 5,548,684 with the bank abstracts
+     -
+   * - 5
+     - ``l2c_bank``
+     - detailed route, LEF wire values
+     - -5.79
+     - -675
+     - -0.23 / -0.21
+     - 0
+     - 0
+     - 394,679
+     - First routed bank
+   * - 6
+     - ``l2c_bank``
+     - global route, platform wire values (stopped, GRT-0183)
+     - -6.05
+     - -1216
+     - -0.76 / -0.89
+     - 0
+     -
+     - 393,571
+     - First routed bank
+   * - 7
+     - ``l2c``
+     - clock tree, on bank views from the bank's tree
+     - +0.51
+     - 0
+     - met
+     -
+     -
+     -
+     -

@@ -1,0 +1,82 @@
+# l2c
+
+`l2c` is the four-bank selective-coherence L2 controller of a quad-core avionics flight computer. Four core ports reach four banks through a registered 4x4 crossbar interleaved on the line address. A page-mode table makes each 4 KiB page coherent, private or uncached, so only coherent lines are snooped. Lines are fetched and written back over one 128-bit AXI4 manager port, and a flush sequencer walks programmed regions of the cache. The design is closed on IHP SG13G2 at 100 MHz with the long-life grade rules (6% aging derate, 0.9 ns signal and 0.45 ns clock transition, clock trunks on Metal4 and Metal5 at double width and spacing).
+
+The block has two levels: the top `l2c` and four placed copies (`u_bank0` to `u_bank3`) of the hardened partition `l2c_bank`, each holding 16 KiB in 256 sets of two 32-byte ways. It has 13 SRAM macros.
+
+![placed top level](runs/pictures/l2c_layout.png)
+
+The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in [doc/interface.rst](doc/interface.rst), the review table in [doc/design_review.rst](doc/design_review.rst), the protocol models in [doc/models.rst](doc/models.rst), and the integration notes in [doc/integration.rst](doc/integration.rst). The run table and run records are in [runs/](runs/).
+
+## Status
+
+The design is **not signed off**. The RTL, its testbench and both protocol models pass, and both levels are placed on the designed floorplan at the real clock. The bank is not yet routed with timing met, the top has gone through its clock tree only on interim bank views, and no whole `signoff run` has been made at either level. What is open is listed below and in [runs/runs.rst](runs/runs.rst).
+
+## Targets
+
+Each figure names where it comes from: a bench run of `signoff run signoff/l2c.toml --only bench` (RTL of commit 5119b54), a numbered run of [runs/runs.rst](runs/runs.rst), or one of the project's own checks (`make own-checks`).
+
+| Target | Specification | Measured | From |
+|---|---|---|---|
+| Hit throughput | at least 64 B a cycle | 64.0 B a cycle | bench `test=workload` |
+| Flush of a fully dirty coherent cache | at most 4,600 cycles | 4,134 cycles | bench `test=flush` |
+| Hit latency, request pin to first beat | at most 11 cycles | 7 cycles, read hit that snoops included | bench `test=latency` |
+| Core ports ready after `rst_core_n` | at most 520 edges | 516 edges | `make reset-x` |
+| Setup, slow 1.08 V 125 C, aged, 5% OCV | slack at least 0 | bank +0.08 ns after the tree, -6.05 ns at global route before repair (open); top +0.51 ns after the tree on interim bank views | runs 6, 7 |
+| Hold, slow and fast | slack at least 0 | bank +0.12 / +0.04 ns after the tree; routed not yet | run 6 |
+| Insertion delay in a bank | at most 2.7 ns | 1.95 ns after the tree, 2.28 ns at global route | `make insertion-delay`, run 6 |
+| Insertion delay from the top pin | at most 5.0 ns | about 3.3 ns estimated on interim views (open) | run 7 |
+| Clock transition | at most 0.45 ns | bank 0.30 ns after the tree, 1.66 ns at global route (open); top 0.76 ns (open) | runs 6, 7 |
+| Signal transition | at most 0.9 ns | not met at global route (open) | run 6 |
+| Clock trunks on Metal4 and Metal5 at double width and spacing | no segment outside the rule | not checked on a routed database yet (open) | `make trunk-rule` |
+| Bank outline and utilization | 2:1, 52% | 1,656.00 x 827.82 um, 52.5% after the tree | run 6, `make utilization` |
+| Top outline | 3:2, banks 2x2 around a spine | 4,008.96 x 2,672.46 um | run 7 |
+| Plain channel between banks | at most 40 um | 40 um | `flow/l2c/floorplan.tcl` |
+| Pin sides | cores 0 and 1 west, 2 and 3 east, the rest south | placed so; checked by script for the bank only | `make check-floorplan` |
+| Static IR drop | 3% per rail, 1.5% a level | not run (open) | |
+| Scan | full scan, 20 chains, shift at 25 MHz | 20 chains, 20,203 flops, each shifted through on the placed netlists | `make scan-shift` |
+| Cells | bank 15,000, top 14,000, 74,000 placed | bank 12,763 and top 18,225 at synthesis, 69,277 in all | run 2 |
+| SRAM macros | 13 | 13 | |
+| Coverage | 90% of lines and branches | 98.7% and 97.0% | `signoff run --only coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | `signoff run --only mutants`, [runs/mutants.rst](runs/mutants.rst) |
+
+Known weaknesses, besides the open rows above:
+
+- A write hit that snoops is answered 13 cycles after its request with an acknowledge in the cycle after the snoop, 2 cycles more than the plan allowed. The requirements set no bound on it.
+- The top is 30% above its cell estimate and the bank 15% below it at the largest accepted `WB_ENTRIES` ([runs/synthesis_first.rst](runs/synthesis_first.rst)).
+- The four-state reset check runs Icarus on the RTL as Yosys's read_slang elaborates it, because Icarus 13 rejects the RTL's indexed packed struct arrays.
+- The protocol models give each core its own lane credits, where the RTL shares the bank's response FIFO ([doc/models.rst](doc/models.rst), What the models leave out).
+
+## Tools
+
+The project needs the installed tools below. Nothing else is fetched.
+
+| tool | use |
+|---|---|
+| `signoff` | the project's sign-off command; only its SIGNOFF PASS counts as signed off |
+| Yosys (with read_slang), OpenROAD, OpenSTA | synthesis, floorplan, placement, clock tree, routing, views |
+| Verilator | the testbench, as run by `signoff` |
+| Icarus Verilog | the four-state reset check |
+| KLayout (Python module) | GDS streaming and layout pictures |
+| rumur (Debian package, installed by `make model` when missing) | the protocol models |
+| IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2` | cells, SRAM macros, rule decks |
+
+## Use
+
+The test command, run by CI on every landing, is
+
+    make ci
+
+It runs the lock, design and bench checks and the mutant check of `signoff`, takes the bank through global placement with its constraint, macro and supply checks, runs `signoff run --early` on both levels, and holds the placed bank to the floorplan and scan targets.
+
+Other targets:
+
+| target | what it does |
+|---|---|
+| `make model` | builds and runs both Murphi models (outside CI) |
+| `make bank-place`, `make top-place` | each level through placement |
+| `make bank-final`, `make top-final` | each level to GDS |
+| `make own-checks` | the project's own checks: four-state reset, scan shift, insertion delay, trunk rule, utilization, flat timing |
+| `make signoff` | rebuilds both levels from a clean checkout and runs `signoff` and the own checks at every level |
+
+`build/` holds every result and is never committed. `make` rebuilds it from the committed files, and a stage reruns only when the content of its inputs changes.
