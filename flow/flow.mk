@@ -94,7 +94,7 @@ $(BANK)/stamps/6_final: $(BANK)/5_route.odb FORCE
 
 $(BANK)/6_final.odb $(BANK)/6_final.def $(BANK)/6_final.v $(BANK)/6_final.spef $(BANK)/6_final.gds &: $(BANK)/stamps/6_final
 	$(call run_stage,BLOCK=l2c_bank $(OPENROAD) flow/lib/final.tcl,$(BANK)/6_final.odb)
-	$(call run_stage,$(STREAM_GDS) --def $(BANK)/6_final.def --top l2c_bank $(BANK_STREAM),$(BANK)/6_final.gds)
+	$(call run_stage,$(STREAM_GDS) --def $(BANK)/6_final.def --top l2c_bank $(BANK_STREAM) --out $(BANK)/6_final.gds,$(BANK)/6_final.gds)
 	$(call run_stage,$(LAYOUT_IMAGE) --gds $(BANK)/6_final.gds --out $(BANK)/reports/6_final.layout.png \
 		--congestion $(BANK)/reports/5_1_grt.congestion.rpt,$(BANK)/reports/6_final.layout.png)
 
@@ -161,7 +161,7 @@ $(TOP)/stamps/6_final: $(TOP)/5_route.odb $(BANK)/6_final.gds FORCE
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final.gds &: $(TOP)/stamps/6_final
 	$(call run_stage,BLOCK=l2c $(OPENROAD) flow/lib/final.tcl,$(TOP)/6_final.odb)
-	$(call run_stage,$(STREAM_GDS) --def $(TOP)/6_final.def --top l2c $(BANK_STREAM) --lef $(BANK)/views/l2c_bank.lef \
+	$(call run_stage,$(STREAM_GDS) --def $(TOP)/6_final.def --top l2c --out $(TOP)/6_final.gds $(BANK_STREAM) --lef $(BANK)/views/l2c_bank.lef \
 		--gds $(BANK)/6_final.gds,$(TOP)/6_final.gds)
 	$(call run_stage,$(LAYOUT_IMAGE) --gds $(TOP)/6_final.gds --out $(TOP)/reports/6_final.layout.png \
 		--congestion $(TOP)/reports/5_1_grt.congestion.rpt,$(TOP)/reports/6_final.layout.png)

@@ -27,13 +27,21 @@ if {$width < $floor_width} {
   set height [expr {ceil($floor_width / $aspect_ratio / $row_height) * $row_height}]
   set width [expr {ceil($height * $aspect_ratio / $site_width) * $site_width}]
 }
-initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $kit_site
+# The core stands inside the outline, since the outer rails and the TopMetal1 pins would otherwise stick out
+# of the bank by up to 0.63 um. Rows start on a multiple of their height, so the south inset is a whole row.
+set inset_x [expr {2 * $site_width}]
+set inset_y $row_height
+set inset_top 0.84
+set die_width [expr {$width + 2 * $inset_x}]
+set die_height [expr {$height + $inset_y + $inset_top}]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $inset_x $inset_y [expr {$inset_x + $width}] [expr {$inset_y + $height}]] -site $kit_site
 source flow/lib/tracks.tcl
 set outline [open $out/reports/outline.txt w]
 puts $outline "cell_area_um2 [format %.0f $cell_area]"
 puts $outline "macro_area_um2 [format %.0f $macro_area]"
-puts $outline "width_um $width"
-puts $outline "height_um $height"
+puts $outline "width_um $die_width"
+puts $outline "height_um $die_height"
 close $outline
 
 # DATA MACROS
@@ -56,9 +64,9 @@ if {[llength $data_low] != 1} {
   error "no single data macro matches $data_low_pattern: $data_macros"
 }
 set data_high [lsearch -inline -not -exact $data_macros $data_low]
-set data_y [expr {$height - $data_height}]
-place_macro -macro_name $data_low -location [list 0 $data_y] -orientation R0
-set data_high_x [expr {floor(($width - $data_width) / $site_width) * $site_width - $site_width}]
+set data_y [expr {$inset_y + $height - $data_height}]
+place_macro -macro_name $data_low -location [list $inset_x $data_y] -orientation R0
+set data_high_x [expr {$inset_x + floor(($width - $data_width) / $site_width) * $site_width - $site_width}]
 place_macro -macro_name $data_high -location [list $data_high_x $data_y] -orientation R0
 
 # TAG MACRO
@@ -70,15 +78,15 @@ set tag_macros [instances_of RM_IHPSG13_1P_256x64_c2_bm_bist]
 if {[llength $tag_macros] != 1} {
   error "expected one tag macro, found: $tag_macros"
 }
-set tag_x [expr {round(($width - $tag_width) / 2 / $site_width) * $site_width}]
-set tag_y [expr {round(($data_y - $pin_band - $tag_height) / $row_height) * $row_height}]
+set tag_x [expr {$inset_x + round(($width - $tag_width) / 2 / $site_width) * $site_width}]
+set tag_y [expr {$inset_y + round(($data_y - $inset_y - $pin_band - $tag_height) / $row_height) * $row_height}]
 place_macro -macro_name [lindex $tag_macros 0] -location [list $tag_x $tag_y] -orientation MX
 
 # ROWS AND KEEP-OUTS
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # The narrow gap between the data macros takes no cells. Its rows go too, since no TopMetal1 strap
 # crosses it and their rails would have no via stack.
-set gap_low [expr {round($data_width * $dbu)}]
+set gap_low [expr {round(($inset_x + $data_width) * $dbu)}]
 set gap_high [expr {round($data_high_x * $dbu)}]
 set gap_bottom [expr {round($data_y * $dbu)}]
 foreach row [$db_block getRows] {

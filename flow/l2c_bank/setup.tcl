@@ -29,7 +29,7 @@ set scan_chains {clk_core {0 1 2 3}}
 # PLACEMENT
 set place_density 0.62
 # Clock tree and hold cells still to come after placement, for the utilization check.
-set post_place_growth 1.08
+set post_place_growth 1.11
 
 # CLOCK TREE
 set trunk_layer_range Metal4-Metal5

@@ -149,3 +149,30 @@ proc trunk_nets {} {
   }
   return $found
 }
+
+# A clock net that the router takes well past the tree builder's estimate gets the next stronger buffer, since
+# the clock slew limit holds at every sink and the tree is not rebuilt after routing.
+proc slow_clock_drivers {limit} {
+  set stronger {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+  set drivers {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set slew 0.0
+    foreach pin [get_pins -quiet -of_objects [sta_net $net]] {
+      foreach property {slew_max_rise slew_max_fall} {
+        set value [get_property $pin $property]
+        if {[string is double -strict $value]} {
+          set slew [expr {max($slew, $value)}]
+        }
+      }
+    }
+    if {$slew <= $limit} continue
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isOutputSignal] && [dict exists $stronger $master]} {
+        lappend drivers [$iterm getInst] [dict get $stronger $master]
+      }
+    }
+  }
+  return $drivers
+}

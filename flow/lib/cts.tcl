@@ -22,6 +22,23 @@ detailed_placement
 global_connect
 report_stage 4_cts_tree
 
+# CLOCK DRIVERS
+# A trial global route finds the clock nets that the router takes far from the tree builder's estimate. The
+# swap is made on placement parasitics, since the estimator refuses cells changed outside the resizer while it
+# holds routed ones (EST-0104).
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -congestion_iterations 100
+estimate_parasitics -global_routing
+set slow_drivers [slow_clock_drivers 0.30]
+puts "clock drivers upsized: [expr {[llength $slow_drivers] / 2}]"
+estimate_parasitics -placement
+foreach {inst master} $slow_drivers {
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
+detailed_placement
+
 # TRUNK RULE
 source $kit_trunk_rule
 set trunk_nets [trunk_nets]

@@ -2,6 +2,16 @@ source flow/lib/common.tcl
 open_stage $out/4_cts.odb {slow fast} 1
 set_routing_layers -signal $signal_layers -clock $trunk_layer_range
 
+# TRUNK RULE OFF
+# The trunks keep the clock layers but route here at the plain width, since with the rule the router needed
+# over a hundred rounds of rerouting, detoured signal and leaf nets far beyond their placement estimates, and
+# crashed on a trunk net in the incremental route (GRT-0183). The detailed route assigns the rule again.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # LAYER ADJUSTMENTS
 # Metal2 holds the cells' pin access and Metal3 the short hops, so both keep more of their tracks free.
 foreach {layers adjustment} $route_adjustments {
@@ -23,24 +33,30 @@ repair_antennas $kit_antenna_cell -iterations 5 -ratio_margin 30
 global_connect
 
 # TIMING AT GLOBAL ROUTE
-# Each repair changes wires that the next one times, so design and timing repair run twice, each followed by
-# legalization and an incremental route of the moved cells.
-estimate_parasitics -global_routing
-report_stage 5_1_grt_before_repair
-foreach pass {1 2} {
+# Each repair changes wires that the next one times, so design and timing are repaired in rounds, each
+# followed by legalization and an incremental route of the moved cells. The router writes its congestion
+# report only when tiles overflow, so the last route's report replaces any older one.
+proc repair_round {} {
+  global setup_margin hold_margin max_utilization hold_buffer_percent congestion
   repair_design
   repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -max_utilization $max_utilization
   repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization -max_buffer_percent $hold_buffer_percent
   global_route -start_incremental
   detailed_placement
+  file delete $congestion
   global_route -end_incremental -congestion_report_file $congestion
   estimate_parasitics -global_routing
 }
+estimate_parasitics -global_routing
+report_stage 5_1_grt_before_repair
+# A fresh global route after the repairs leaves the estimator inconsistent (EST-0104) for any further repair,
+# so the bank stays on incremental routes to the end.
+repair_round
+repair_round
+repair_round
 global_connect
 
-# FINAL GLOBAL ROUTE
-# Incremental routes may leave crowded tiles and long detours, so the repaired netlist is routed afresh.
-global_route -congestion_iterations 100 -congestion_report_file $congestion -verbose
+# ANTENNAS AFTER REPAIR
 repair_antennas $kit_antenna_cell -iterations 5 -ratio_margin 30
 global_connect
 estimate_parasitics -global_routing
