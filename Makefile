@@ -23,9 +23,13 @@ early: bank-place top-synth
 ci: bench mutants ci-flow early
 
 # FULL SIGN-OFF
-signoff: bank-final top-final
-	signoff run signoff/l2c_bank.toml
-	signoff run signoff/l2c.toml
+# The bank is judged first, since the top reads its views. Every check runs even after one has failed.
+signoff: bank-final bank-views top-final
+	status=0; \
+	signoff run signoff/l2c_bank.toml || status=1; \
+	signoff run signoff/l2c.toml || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

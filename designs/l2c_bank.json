@@ -55,8 +55,15 @@
       "+test=workload",
       "+test=flush",
       "+test=latency",
+      "+test=reset_core",
+      "+test=reset_reg",
       "+test=review",
-      "+test=random +seed=1"
+      "+test=rules",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3 +memory=slow",
+      "+test=random +seed=4 +memory=slow +depth=8",
+      "+test=reset_reg +seed=2 +reg_period_ns=37.7"
     ],
     "instance": "dut.u_bank0"
   },

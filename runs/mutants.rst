@@ -31,3 +31,15 @@ The sign-off command's mutant check draws 30 mutants over all modules and 20 mor
 The last two are equivalent by the reasoning given. The command's own proof did not decide them within its time, so they stay survivors in its report.
 
 Last run: ``signoff run signoff/l2c.toml --only mutants -j 4`` after the write-back order case, 30 of 30 and 18 of 20 caught, 208 s.
+
+Bank draw
+---------
+
+The bank's own configuration draws from its RTL alone and runs the same twelve bench runs through ``dut.u_bank0`` to ``dut.u_bank3``. Its run on the routed bank caught 27 of 30 (3 more proved equivalent) and 19 of 20 in control logic, which meets both bars. Four survivors are open and need better tests:
+
+- ``bank_walker.sv:139``, bit 3 of the walker state inverted in ``state == FINISH``, in the set-lock decode.
+- ``bank_wbuf.sv:109``, ``entry_full`` never reset.
+- ``bank_pipe.sv:174``, ``~miss_op_valid`` stuck at 1 in the walker's slot select.
+- ``bank_miss.sv:210``, ``mode_valid`` never reset.
+
+The two lost resets can only show from a start in which those flops power up set, and the bench's simulator starts them at zero. The gate-level runs from random starts passed on both netlists, so no test yet fails on them.

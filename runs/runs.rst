@@ -86,3 +86,23 @@ Each row is one run of the flow that decided something, in order. Setup is at th
      -
      -
      -
+   * - 8
+     - ``l2c_bank``
+     - global route, trunk rule off during global routing
+     - +0.02
+     - 0
+     - +0.07 / -0.03
+     - 0
+     -
+     - 405,560
+     - First sign-off run of the bank
+   * - 9
+     - ``l2c_bank``
+     - detailed route, final, GDS, views, ``signoff run``
+     - -0.88
+     - -15.0
+     - -0.04 / -0.05
+     - 0
+     - 0
+     - 405,560
+     - First sign-off run of the bank

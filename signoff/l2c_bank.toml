@@ -51,3 +51,14 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones at the floorplan and are stitched by location after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["rd_addr[0]", "rd_addr[1]", "rd_addr[2]", "rd_addr[3]", "rd_addr[4]", "wb_addr[0]", "wb_addr[1]", "wb_addr[2]", "wb_addr[3]"]
+reason = "reads are of whole 32-byte lines and uncached writes of whole 16-byte rows, so these address bits are zero by the partition protocol"
+
+[[allow]]
+what = "unread_input"
+names = ["req_addr[0]", "req_addr[1]", "req_addr[2]", "req_addr[3]"]
+reason = "a write covers the 16 bytes of its row and a read the whole line, so the specification ignores the byte offset within a row"

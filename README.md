@@ -10,7 +10,7 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 
 ## Status
 
-The design is **not signed off**. The RTL, its testbench and both protocol models pass, and both levels are placed on the designed floorplan at the real clock. The bank is not yet routed with timing met, the top has gone through its clock tree only on interim bank views, and no whole `signoff run` has been made at either level. What is open is listed below and in [runs/runs.rst](runs/runs.rst).
+The design is **not signed off**. The RTL, its testbench and both protocol models pass, and both levels are placed on the designed floorplan at the real clock. The bank is routed to GDS and has had one whole `signoff run`: 23 checks pass, DRC and LVS among them, and its timing, slew, clock slew and antenna checks fail ([runs/bank_first_signoff.rst](runs/bank_first_signoff.rst)). The top has gone through its clock tree only on interim bank views and has no whole run yet. Every open item stands in [signoff/pending](signoff/pending), and the runs are in [runs/runs.rst](runs/runs.rst).
 
 ## Targets
 
@@ -22,19 +22,21 @@ Each figure names where it comes from: a bench run of `signoff run signoff/l2c.t
 | Flush of a fully dirty coherent cache | at most 4,600 cycles | 4,134 cycles | bench `test=flush` |
 | Hit latency, request pin to first beat | at most 11 cycles | 7 cycles, read hit that snoops included | bench `test=latency` |
 | Core ports ready after `rst_core_n` | at most 520 edges | 516 edges | `make reset-x` |
-| Setup, slow 1.08 V 125 C, aged, 5% OCV | slack at least 0 | bank +0.08 ns after the tree, -6.05 ns at global route before repair (open); top +0.51 ns after the tree on interim bank views | runs 6, 7 |
-| Hold, slow and fast | slack at least 0 | bank +0.12 / +0.04 ns after the tree; routed not yet | run 6 |
-| Insertion delay in a bank | at most 2.7 ns | 1.95 ns after the tree, 2.28 ns at global route | `make insertion-delay`, run 6 |
+| Setup, slow 1.08 V 125 C, aged, 5% OCV | slack at least 0 | bank -0.875 ns routed (open); top +0.51 ns after the tree on interim bank views | run 9 (`signoff run`), run 7 |
+| Hold, slow and fast | slack at least 0 | bank -0.040 / -0.048 ns routed (open) | run 9 |
+| Insertion delay in a bank | at most 2.7 ns | 2.68 ns routed | `make insertion-delay`, run 9 |
 | Insertion delay from the top pin | at most 5.0 ns | about 3.3 ns estimated on interim views (open) | run 7 |
-| Clock transition | at most 0.45 ns | bank 0.30 ns after the tree, 1.66 ns at global route (open); top 0.76 ns (open) | runs 6, 7 |
-| Signal transition | at most 0.9 ns | not met at global route (open) | run 6 |
-| Clock trunks on Metal4 and Metal5 at double width and spacing | no segment outside the rule | not checked on a routed database yet (open) | `make trunk-rule` |
-| Bank outline and utilization | 2:1, 52% | 1,656.00 x 827.82 um, 52.5% after the tree | run 6, `make utilization` |
+| Clock transition | at most 0.45 ns | bank 0.68 ns routed (open); top 0.76 ns after the tree (open) | run 9, run 7 |
+| Signal transition | at most 0.9 ns | bank 554 pins over, worst 1.96 ns (open) | run 9 |
+| Clock trunks on Metal4 and Metal5 at double width and spacing | no segment outside the rule | bank 1,788 segments on Metal2 and Metal3 (open); top not routed | `make trunk-rule` |
+| Bank outline and utilization | 2:1, 52% | 1,657.92 x 832.44 um, 54.2% routed (open) | run 9, `make utilization` |
+| DRC, LVS | clean | bank: no DRC marker, LVS clean; top not run | run 9 |
+| Antennas | clean | bank: 20 nets over (open) | run 9 |
 | Top outline | 3:2, banks 2x2 around a spine | 4,008.96 x 2,672.46 um | run 7 |
 | Plain channel between banks | at most 40 um | 40 um | `flow/l2c/floorplan.tcl` |
 | Pin sides | cores 0 and 1 west, 2 and 3 east, the rest south | placed so; checked by script for the bank only | `make check-floorplan` |
-| Static IR drop | 3% per rail, 1.5% a level | not run (open) | |
-| Scan | full scan, 20 chains, shift at 25 MHz | 20 chains, 20,203 flops, each shifted through on the placed netlists | `make scan-shift` |
+| Static IR drop | 3% per rail, 1.5% a level | bank 0.048% at 13.8 mW on the workload; top not run | run 9 |
+| Scan | full scan, 20 chains, shift at 25 MHz | 20 chains, 20,203 flops, each shifted through, on the bank's final and the top's placed netlist | `make scan-shift` |
 | Cells | bank 15,000, top 14,000, 74,000 placed | bank 12,763 and top 18,225 at synthesis, 69,277 in all | run 2 |
 | SRAM macros | 13 | 13 | |
 | Coverage | 90% of lines and branches | 98.7% and 97.0% | `signoff run --only coverage` |
