@@ -19,7 +19,7 @@ TOP_RTL := $(BANK_RTL) $(wildcard rtl/top/*.sv)
 ROLES := slow typical fast
 BANK_VIEWS := $(BANK)/views/l2c_bank.lef $(foreach role,$(ROLES),$(BANK)/views/l2c_bank_$(role).lib)
 
-.PHONY: FORCE kit bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-final bank-views \
+.PHONY: FORCE kit bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-final bank-eco bank-views \
 	top-synth top-floorplan top-place top-cts top-grt top-route top-final ci-flow check-floorplan check-floorplan-fails
 
 # Run a stage, keeping its log, and show the log's end when it fails.
@@ -102,6 +102,17 @@ bank-cts: $(BANK)/4_cts.odb
 bank-grt: $(BANK)/5_1_grt.odb
 bank-route: $(BANK)/5_route.odb
 bank-final: $(BANK)/6_final.gds
+
+# ECO
+$(BANK)/stamps/7_eco: $(BANK)/6_final.odb FORCE
+	@$(STAMP) $@ $(BANK)/6_final.odb $(BANK)/6_final.spef flow/l2c_bank/eco.tcl flow/lib/eco.tcl flow/lib/clock.tcl \
+		scripts/stream_gds.py $(BANK_SETTINGS) $(FLOW_COMMON)
+
+$(BANK)/7_eco.odb $(BANK)/7_eco.def $(BANK)/7_eco.v $(BANK)/7_eco.spef $(BANK)/7_eco.gds &: $(BANK)/stamps/7_eco
+	$(call run_stage,BLOCK=l2c_bank $(OPENROAD) flow/l2c_bank/eco.tcl,$(BANK)/7_eco.odb)
+	$(call run_stage,$(STREAM_GDS) --def $(BANK)/7_eco.def --top l2c_bank $(BANK_STREAM) --out $(BANK)/7_eco.gds,$(BANK)/7_eco.gds)
+
+bank-eco: $(BANK)/7_eco.gds
 
 $(BANK)/stamps/views: $(BANK)/6_final.odb FORCE
 	@$(STAMP) $@ $(BANK)/6_final.odb $(BANK)/6_final.spef flow/lib/views.tcl $(BANK_SETTINGS) $(FLOW_COMMON)

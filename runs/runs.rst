@@ -106,3 +106,13 @@ Each row is one run of the flow that decided something, in order. Setup is at th
      - 0
      - 405,560
      - First sign-off run of the bank
+   * - 10
+     - ``l2c_bank``
+     - ECO on the routed bank (``make bank-eco``)
+     - -0.05
+     - -0.05
+     - -0.21 / -0.18
+     - 0
+     - 0
+     - 409,116
+     - Bank ECO stage
