@@ -10,6 +10,10 @@ The bank was routed from the committed make chain with the trunk rule taken off 
     FAIL  clocks       fail slew/func/typ_1p20V_25C: 538.76 ps (at most 150), 151 of 3983 pins over
     ERROR record       runs/signoff.csv has no row for l2c_bank
 
+.. image:: pictures/l2c_bank_routed.png
+
+The routed bank (``6_final``): the two data macros along the north edge with their pins facing south, the mirrored tag macro below them, the standard cells between it and the ports on the south edge.
+
 Cause and fix, by failure:
 
 - Structure. The low bits of the line and row addresses that the bank sends are zero by the partition protocol, and the byte offset within a row is ignored by the specification. Both are now listed under ``[[allow]]`` with that reason.
