@@ -105,7 +105,7 @@ var
   dirty_at_start: array [Line] of boolean;
   written_since: array [Line] of boolean;
 
--- HELPERS
+-- FUNCTIONS
 
 function coherent_line(l: Line): boolean;
 begin

@@ -108,7 +108,7 @@ var
   flush_pending: array [Set] of array [Tag] of boolean;
   walked: array [Set] of boolean;
 
--- HELPERS
+-- FUNCTIONS
 
 function in_write_buffer(s: Set; t: Tag): boolean;
 begin
