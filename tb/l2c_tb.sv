@@ -626,6 +626,7 @@ module l2c_tb;
     memory_profile     = MEMORY_UNLOADED;
     memory_aw_hold     = 0;
     memory_aw_gap      = 0;
+    memory_w_hold      = 0;
     memory_b_delay_min = 4;
     memory_b_delay_max = 40;
     memory_r_delay_max = 30;
@@ -959,6 +960,155 @@ module l2c_tb;
     wait_clears();
   endtask
 
+  // Core reset with dirty lines held in every bank's write-back buffer and in
+  // the top's queue by a memory that withholds AWREADY or WREADY, a refill
+  // held behind one of those write-backs, and an uncached write behind a full
+  // buffer. The reset discards all of it, so nothing may reach memory or a
+  // core afterwards, and every line reads back as memory holds it.
+  task automatic reset_with_writebacks_held(bit hold_w);
+    string     what;
+    bit [31:0] held_line;
+    bit [31:0] uncached_line;
+    bit [31:0] lines [$];
+    int        ar_lines [$];
+    int        held_ar;
+    int        tag;
+    done_t     entry;
+
+    what = hold_w ? "WREADY held" : "AWREADY held";
+    set_page_mode(16'h60, MODE_PRIVATE);
+    set_page_mode(16'h68, MODE_COHERENT);
+    set_page_mode(16'h70, MODE_PRIVATE);
+
+    // Both ways of the first 32 sets of every bank dirty
+    for (int k = 0; k < 128 + loop_base; k++) begin
+      void'(write(k % 4, line_addr(16'h60, k)));
+      void'(write(k % 4, line_addr(16'h68, k)));
+    end
+    wait_idle();
+
+    // Dirty victim in the top's queue, and its refill behind it
+    if (hold_w)
+      memory_w_hold = 100000;
+    else
+      memory_aw_hold = 100000;
+    held_line = line_addr(16'h60, 0);
+    tag = write(1, line_addr(16'h70, 0));
+    while (!find_done(1, tag, entry))
+      @(posedge clk_core);
+    held_ar = ar_count(held_line);
+    void'(read(2, held_line, 0));
+
+    // Walkers fill the write-back buffers, and an uncached write waits behind one
+    flush_start(line_addr(16'h60, 0), line_addr(16'h68, 127), 256, 0);
+    uncached_line = line_addr(16'h78, 1);
+    void'(write(3, uncached_line));
+    void'(read(0, line_addr(16'h60, 1), 0));
+    clocks(200);
+    if (ar_count(held_line) != held_ar)
+      fail($sformatf("reset with %s: the refill of %h went out while its write-back was held", what, held_line));
+
+    core_reset_assert();
+    defaults();
+    clocks(6);
+    core_reset_release();
+    wait_clears();
+    check_quiet_after_reset(what);
+
+    // Every line read once from memory
+    set_page_mode(16'h60, MODE_PRIVATE);
+    set_page_mode(16'h68, MODE_COHERENT);
+    set_page_mode(16'h70, MODE_PRIVATE);
+    for (int k = 0; k < 128 + loop_base; k++) begin
+      lines.push_back(line_addr(16'h60, k));
+      lines.push_back(line_addr(16'h68, k));
+    end
+    lines.push_back(line_addr(16'h70, 0));
+    lines.push_back(uncached_line);
+    foreach (lines[i]) begin
+      ar_lines.push_back(ar_count(lines[i]));
+      void'(read(i % 4, lines[i], 0));
+    end
+    wait_idle();
+    foreach (lines[i])
+      if (ar_count(lines[i]) != ar_lines[i] + 1)
+        fail($sformatf("reset with %s: read of %h after rst_core_n made %0d ARs, expected 1", what, lines[i],
+                       ar_count(lines[i]) - ar_lines[i]));
+    check_clean_after_reset(line_addr(16'h60, 0), line_addr(16'h78, 127), what);
+  endtask
+
+  // Memory port quiet after the clears while no request is open
+  task automatic check_quiet_after_reset(string what);
+    int aw_before;
+    int ar_before;
+    aw_before = memory_aw_count;
+    ar_before = memory_ar_count;
+    clocks(200);
+    if (memory_aw_count != aw_before || memory_ar_count != ar_before)
+      fail($sformatf("reset with %s: %0d AW and %0d AR after rst_core_n with no request open", what,
+                     memory_aw_count - aw_before, memory_ar_count - ar_before));
+  endtask
+
+  // Only reads since the reset, so a flush finds nothing dirty.
+  task automatic check_clean_after_reset(bit [31:0] base, bit [31:0] limit, string what);
+    int     aw_before;
+    longint cycles;
+    aw_before = memory_aw_count;
+    flush(base, limit, 256, 0, cycles);
+    if (memory_aw_count != aw_before)
+      fail($sformatf("reset with %s: flush after rst_core_n wrote back %0d lines of the discarded cache", what,
+                     memory_aw_count - aw_before));
+  endtask
+
+  // Core reset while misses of all four banks, two reads and two writes, wait
+  // for their mode lookups. The offsets span the four lookups and the ARs that
+  // follow them. Each line is then read once from memory.
+  task automatic reset_with_lookups_waiting();
+    string     what;
+    bit [31:0] lines [4];
+    int        ar_lines [4];
+    int        ar_before;
+    int        before_ar;
+
+    before_ar = 0;
+    for (int offset = 0; offset < 24 + loop_base; offset++) begin
+      what = $sformatf("four misses %0d cycles in", 2 + offset);
+      for (int c = 0; c < 4 + loop_base; c++)
+        lines[c] = line_addr(16'h60, 4 * offset + c);
+      set_page_mode(16'h60, MODE_PRIVATE);
+      ar_before = memory_ar_count;
+      for (int c = 0; c < 4 + loop_base; c++)
+        if (c % 2 == 0)
+          void'(read(c, lines[c], 0));
+        else
+          void'(write(c, lines[c]));
+      clocks(2 + offset);
+      before_ar += memory_ar_count == ar_before;
+
+      core_reset_assert();
+      defaults();
+      clocks(4);
+      core_reset_release();
+      wait_clears();
+      check_quiet_after_reset(what);
+
+      set_page_mode(16'h60, MODE_PRIVATE);
+      for (int c = 0; c < 4 + loop_base; c++) begin
+        ar_lines[c] = ar_count(lines[c]);
+        void'(read(c, lines[c], 0));
+      end
+      wait_idle();
+      for (int c = 0; c < 4 + loop_base; c++)
+        if (ar_count(lines[c]) != ar_lines[c] + 1)
+          fail($sformatf("reset with %s: read of %h after rst_core_n made %0d ARs, expected 1", what, lines[c],
+                         ar_count(lines[c]) - ar_lines[c]));
+    end
+    check_clean_after_reset(line_addr(16'h60, 0), line_addr(16'h60, 127), "four misses");
+    $display("four misses against rst_core_n: reset before the first AR at %0d of 24 offsets", before_ar);
+    if (before_ar == 0 || before_ar == 24)
+      fail("the reset offsets did not reach both sides of the first AR");
+  endtask
+
   task automatic test_reset_core();
     bit [31:0] result;
     bit [63:0] row;
@@ -1138,6 +1288,11 @@ module l2c_tb;
                                                  start_delays[i]));
       end
     end
+
+    // Write-backs and lookups cut by the reset
+    reset_with_writebacks_held(0);
+    reset_with_writebacks_held(1);
+    reset_with_lookups_waiting();
 
     // Traffic again after all that
     pool_program();

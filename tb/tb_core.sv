@@ -140,6 +140,7 @@ module tb_core
     open[slot].valid       = 0;
     read_open[INDEX][slot] = NEVER;
     core_open[INDEX]--;
+    line_close(open[slot].addr[31:5]);
   endfunction
 
   function automatic void finish_read(int slot, bit [127:0] data1);
@@ -192,6 +193,7 @@ module tb_core
     if (line_writes.exists(line))
       open[slot].line_writes = line_writes[line];
     bank_order[req_addr[6:5]].push_back(slot);
+    line_open(line);
     core_presenting[INDEX] = 0;
     requests_taken++;
     if (req_op) begin

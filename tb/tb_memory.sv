@@ -249,6 +249,8 @@ module tb_memory
           fail($sformatf("memory AR %h while bank %0d already has a read open", araddr, arid[1:0]));
         if (lines_open.exists(line))
           fail($sformatf("memory AR %h while a write of the line awaits B", araddr));
+        if (!open_lines.exists(line))
+          fail($sformatf("memory AR %h for a line that no core has a request open to", araddr));
         if (trace)
           note($sformatf("memory AR id %h addr %h", arid, araddr));
         read.id      = int'(arid);
@@ -309,8 +311,11 @@ module tb_memory
       // ready
       if (memory_aw_hold > 0)
         memory_aw_hold--;
+      if (memory_w_hold > 0)
+        memory_w_hold--;
       awready <= memory_aw_hold == 0 && aw_gap_left == 0 && (!slow || pass(memory_ready_percent));
-      wready  <= !slow || (pass(memory_ready_percent) && (write_queue.size() > 0 || (awvalid && awready)));
+      wready  <= memory_w_hold == 0
+                 && (!slow || (pass(memory_ready_percent) && (write_queue.size() > 0 || (awvalid && awready))));
       if (aw_gap_left > 0)
         aw_gap_left--;
       arready <= !slow || pass(memory_ready_percent);

@@ -216,6 +216,7 @@ package tb_pkg;
   done_t  done_log [4][$];
   snoop_t snoop_log [4][$];
   int     open_limit [4] = '{16, 16, 16, 16};
+  int     open_lines [bit [26:0]];   // open requests of all cores on each line
   bit     hold_through_reset [4] = '{0, 0, 0, 0};
 
   // CORE BEHAVIOUR
@@ -237,6 +238,14 @@ package tb_pkg;
     return board::push_op(core, kind, addr, data, install, delay);
   endfunction
 
+  function automatic void line_open(bit [26:0] line);
+    board::line_open(line);
+  endfunction
+
+  function automatic void line_close(bit [26:0] line);
+    board::line_close(line);
+  endfunction
+
   // MEMORY BEHAVIOUR
   localparam int MEMORY_UNLOADED = 0;
   localparam int MEMORY_SLOW     = 1;
@@ -244,6 +253,7 @@ package tb_pkg;
   int  memory_profile = 0;
   int  memory_aw_hold = 0;
   int  memory_aw_gap = 0;     // AWREADY low for this many cycles after each AW
+  int  memory_w_hold = 0;
   int  memory_b_delay_min = 4;
   int  memory_b_delay_max = 40;
   int  memory_r_delay_max = 30;
@@ -318,6 +328,21 @@ package tb_pkg;
       op.id      = -1;
       core_queue[core].push_back(op);
       return op.tag;
+    endfunction
+
+    static function void line_open(bit [26:0] line);
+      if (open_lines.exists(line))
+        open_lines[line]++;
+      else
+        open_lines[line] = 1;
+    endfunction
+
+    static function void line_close(bit [26:0] line);
+      if (!open_lines.exists(line))
+        return;
+      open_lines[line]--;
+      if (open_lines[line] == 0)
+        open_lines.delete(line);
     endfunction
 
     static function void fail(string message);
@@ -544,6 +569,7 @@ package tb_pkg;
         core_queue[c].delete();
         snoop_log[c].delete();
       end
+      open_lines.delete();
       for (int r = 0; r < 512; r++)
         mode_rows[r] = 0;
       clears_done = 0;
