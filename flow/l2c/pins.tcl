@@ -21,8 +21,9 @@ set stem_low [expr {double([$bank_box xMax]) / $dbu + 10}]
 set stem_high [expr {double([[bank_box 3] xMin]) / $dbu - 10}]
 set centre_x [expr {round($die_width / 2 / 0.48) * 0.48}]
 
-place_pin -pin_name clk_core -layer $clock_pin_layer -location [list [expr {$centre_x - 9.6}] 0] -pin_size {0.40 2.0}
-place_pin -pin_name clk_reg -layer $clock_pin_layer -location [list [expr {$centre_x + 9.6}] 0] -pin_size {0.40 2.0}
+# The location is the pin's centre, so the pin stands half its length inside the edge.
+place_pin -pin_name clk_core -layer $clock_pin_layer -location [list [expr {$centre_x - 9.6}] 1.0] -pin_size {0.40 2.0}
+place_pin -pin_name clk_reg -layer $clock_pin_layer -location [list [expr {$centre_x + 9.6}] 1.0] -pin_size {0.40 2.0}
 foreach clock {clk_core clk_reg} {
   foreach bpin [[$db_block findBTerm $clock] getBPins] {
     $bpin setPlacementStatus FIRM

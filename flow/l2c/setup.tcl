@@ -17,6 +17,8 @@ set aspect_ratio 1.5
 set edge_margin 20.0
 set bank_channel 40.0
 set macro_halo 10.0
+# Between the mode table and the northern banks, for the wires to the 308 bank pins above it.
+set mode_channel 80.0
 # Horizontal signal layers across the spine, and the share of their tracks left after the grid and the router's adjustments.
 set spine_layers {Metal3 Metal5}
 set spine_track_use 0.5
@@ -31,7 +33,9 @@ set signal_layers Metal2-TopMetal1
 set scan_chains {clk_core {0 1 2} clk_reg {3}}
 
 # PLACEMENT
-set place_density 0.55
+# The top's logic spreads along the spine at this density, which halved the first global route's overflow
+# against 0.55.
+set place_density 0.35
 
 # CLOCK TREE
 set trunk_layer_range Metal4-Metal5
@@ -40,8 +44,14 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 200
+# The trial route of the tree stage is left out, since at the top it ran over half an hour.
+set clock_trial_route 0
 set macro_clock_buffer sg13g2_buf_4
 set macro_clock_levels 2
+set block_clock clk_core
+set block_clock_pin clk_core
+set block_clock_buffer sg13g2_buf_16
+set block_clock_step 700
 
 # TIMING REPAIR
 set setup_margin 0.0
@@ -50,6 +60,7 @@ set max_utilization 95
 set hold_buffer_percent 40
 
 # ROUTING
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Metal2 and Metal3 keep more of their tracks than in the bank, since the spine's long wires need them.
+set route_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 # The banks' abstracts carry no antenna values, so their pins get diodes before global routing.
 set antenna_block_inputs 1

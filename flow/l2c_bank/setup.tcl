@@ -38,6 +38,7 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 200
+set clock_trial_route 1
 set macro_clock_buffer sg13g2_buf_4
 # The SRAMs hang two levels above the leaves, so that the DOUT capture flops are clocked after the SRAM.
 set macro_clock_levels 2

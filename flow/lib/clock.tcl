@@ -176,3 +176,107 @@ proc slow_clock_drivers {limit} {
   }
   return $drivers
 }
+
+# A hardened block's clock pin leaves the net before the tree is built as well, since the tree builder would
+# put it on the macro tree and delay it by the block's whole latency.
+proc detach_block_clocks {pin_name} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || [lsearch -exact $::hard_blocks [[$inst getMaster] getName]] < 0} continue
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    lappend detached [list [$inst getName] [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+  return $detached
+}
+
+proc mean_register_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "no register of $clock has a clock arrival"
+  }
+  return [expr {$sum / $count}]
+}
+
+# Each block's clock pin is fed from the clock port by a chain of buffers, one every step along the path up
+# from the port and then across to the pin, and the last beside the pin. The tree's root already carries the
+# delay buffers that balance its gated branches, so a feed from below them brings the block's flops, with the
+# block's own latency, near the registers' mean arrival.
+proc attach_block_clocks {detached pin_name buffer_master step} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set attached {}
+  foreach item $detached {
+    lassign $item inst_name net_name
+    set bterm [$block findBTerm $net_name]
+    set port_box [[lindex [$bterm getBPins] 0] getBBox]
+    set x0 [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set y0 [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    lassign [center $iterm] x1 y1
+    set rise [expr {abs($y1 - $y0)}]
+    set length [expr {$rise + abs($x1 - $x0)}]
+    set count [expr {max(1, int(ceil(double($length) / ($step * $dbu))))}]
+    set feed [$bterm getNet]
+    set index [llength $attached]
+    for {set stage 1} {$stage <= $count} {incr stage} {
+      set along [expr {$stage == $count ? $length : $stage * $step * $dbu}]
+      if {$along <= $rise} {
+        set x $x0
+        set y [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]
+      } else {
+        set x [expr {$x0 + ($x1 > $x0 ? $along - $rise : $rise - $along)}]
+        set y $y1
+      }
+      set name "clkbuf_block_${index}_$stage"
+      set buffer [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block "${name}_net"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm X] connect $net
+      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+      $buffer setPlacementStatus PLACED
+      set feed $net
+    }
+    $iterm connect $feed
+    lappend attached [list $inst_name $count [format %.0f [expr {double($length) / $dbu}]]]
+  }
+  return $attached
+}
+
+# The banks' flops arrive at the clock pin's arrival plus the view's latency, against the registers' mean.
+proc block_clock_report {attached pin_name latency clock} {
+  set target [mean_register_arrival $clock]
+  set lines {}
+  foreach item $attached {
+    lassign $item inst_name count length
+    set arrival [get_property [get_pins $inst_name/$pin_name] arrival_max_rise]
+    lappend lines [format "%s fed from the clock port by %d buffers over %s um, pin arrival %.3f ns, flops %.3f ns, registers' mean %.3f ns" \
+      $inst_name $count $length $arrival [expr {$arrival + $latency}] $target]
+  }
+  return $lines
+}
+
+# The mean of a view's shortest and longest clock tree path, rising.
+proc view_clock_latency {view} {
+  set handle [open $view]
+  set text [read $handle]
+  close $handle
+  if {![regexp {timing_type : min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.eE+-]+)"\)} $text -> shortest]} {
+    error "no scalar min_clock_tree_path rise in $view"
+  }
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.eE+-]+)"\)} $text -> longest]} {
+    error "no scalar max_clock_tree_path rise in $view"
+  }
+  return [expr {($shortest + $longest) / 2.0}]
+}

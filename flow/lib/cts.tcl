@@ -1,8 +1,12 @@
 source flow/lib/common.tcl
 source flow/lib/clock.tcl
+source flow/lib/rebuffer.tcl
 open_stage $out/3_place.odb {slow fast}
 set_routing_layers -signal $signal_layers -clock $trunk_layer_range
 set detached [detach_macro_clocks]
+if {[llength $hard_blocks]} {
+  set detached_blocks [detach_block_clocks $block_clock_pin]
+}
 
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on the clock too, so leaf clusters take at most 8 sinks.
@@ -13,11 +17,20 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
 
 # MACRO CLOCKS
 set attached [attach_macro_clocks $detached $macro_clock_buffer $macro_clock_levels]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# BLOCK CLOCKS
+if {[llength $hard_blocks]} {
+  set block_chains [attach_block_clocks $detached_blocks $block_clock_pin $block_clock_buffer $block_clock_step]
+  detailed_placement
+  estimate_parasitics -placement
+  set latency [view_clock_latency [dict get $block_libs slow]]
+  lappend attached {*}[block_clock_report $block_chains $block_clock_pin $latency $block_clock]
+}
 set attached_file [open $out/reports/macro_clocks.txt w]
 puts $attached_file [join $attached \n]
 close $attached_file
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 detailed_placement
 global_connect
 report_stage 4_cts_tree
@@ -26,11 +39,14 @@ report_stage 4_cts_tree
 # A trial global route finds the clock nets that the router takes far from the tree builder's estimate. The
 # swap is made on placement parasitics, since the estimator refuses cells changed outside the resizer while it
 # holds routed ones (EST-0104).
-foreach {layers adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layers $adjustment
+# A block that skips the trial route judges its drivers on placement parasitics alone.
+if {$clock_trial_route} {
+  foreach {layers adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+  global_route -congestion_iterations 100
+  estimate_parasitics -global_routing
 }
-global_route -congestion_iterations 100
-estimate_parasitics -global_routing
 set slow_drivers [slow_clock_drivers 0.30]
 puts "clock drivers upsized: [expr {[llength $slow_drivers] / 2}]"
 estimate_parasitics -placement
@@ -58,6 +74,10 @@ estimate_parasitics -placement
 # TIMING REPAIR
 # Setup is repaired at the slow corner and hold at both, with a small margin for the routed parasitics.
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -max_utilization $max_utilization
+if {[remove_rebuffer_chains]} {
+  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -max_utilization $max_utilization -skip_buffer_removal
+  remove_rebuffer_chains
+}
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose

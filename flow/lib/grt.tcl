@@ -1,4 +1,5 @@
 source flow/lib/common.tcl
+source flow/lib/rebuffer.tcl
 open_stage $out/4_cts.odb {slow fast} 1
 set_routing_layers -signal $signal_layers -clock $trunk_layer_range
 
@@ -40,6 +41,7 @@ proc repair_round {} {
   global setup_margin hold_margin max_utilization hold_buffer_percent congestion
   repair_design
   repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -max_utilization $max_utilization
+  remove_rebuffer_chains
   repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization -max_buffer_percent $hold_buffer_percent
   global_route -start_incremental
   detailed_placement
