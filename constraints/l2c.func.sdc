@@ -47,10 +47,19 @@ set_output_delay {*}$outside -max 5.5 $memory_outputs
 set_output_delay {*}$outside -min 0.0 $memory_outputs
 
 # CLK_CORE: SCAN PORTS
-set_input_delay {*}$outside -max 5.5 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 5.5 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+# Chain 3 shifts in the register port's domain, so its two ports are timed with that port below.
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 20} {incr chain} {
+  if {$chain != 3} {
+    lappend core_scan_inputs [get_ports scan_in\[$chain\]]
+    lappend core_scan_outputs [get_ports scan_out\[$chain\]]
+  }
+}
+set_input_delay {*}$outside -max 5.5 $core_scan_inputs
+set_input_delay {*}$outside -min 0.0 $core_scan_inputs
+set_output_delay {*}$outside -max 5.5 $core_scan_outputs
+set_output_delay {*}$outside -min 0.0 $core_scan_outputs
 
 # CLK_REG: REGISTER PORT
 set register_side [at_mean_arrival clk_reg]
@@ -60,6 +69,10 @@ set_input_delay {*}$register_side -max 16.0 $register_inputs
 set_input_delay {*}$register_side -min 0.0 $register_inputs
 set_output_delay {*}$register_side -max 16.0 $register_outputs
 set_output_delay {*}$register_side -min 0.0 $register_outputs
+set_input_delay {*}$register_side -max 5.5 [get_ports {scan_in[3]}]
+set_input_delay {*}$register_side -min 0.0 [get_ports {scan_in[3]}]
+set_output_delay {*}$register_side -max 5.5 [get_ports {scan_out[3]}]
+set_output_delay {*}$register_side -min 0.0 [get_ports {scan_out[3]}]
 
 # RESETS
 # Both resets assert asynchronously and are released through reset_sync, so only a bound on the wire to the synchronizers is kept.

@@ -62,5 +62,15 @@ set hold_buffer_percent 40
 # ROUTING
 # Metal2 and Metal3 keep more of their tracks than in the bank, since the spine's long wires need them.
 set route_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Rerouting rounds took the overflow only from 5,900 after five to 4,600 after ten, under 0.4% of the usage,
+# so the rest is left to the detailed router.
+set route_iterations 10
+set route_allow_congestion 1
+# Each incremental route of the whole top took five to ten minutes, and antenna repair alone ran three of them
+# in half an hour. The top is repaired once before global routing, and its antennas are left to the routed
+# database.
+set repair_before_route 1
+set repair_rounds 0
+set antenna_iterations 0
 # The banks' abstracts carry no antenna values, so their pins get diodes before global routing.
 set antenna_block_inputs 1

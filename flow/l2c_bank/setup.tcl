@@ -52,3 +52,8 @@ set hold_buffer_percent 40
 # ROUTING
 # Metal3 keeps a little more than the usual half, since the wires around the tag macro's corners crowd it.
 set route_adjustments {Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+set route_iterations 100
+set route_allow_congestion 0
+set repair_before_route 0
+set repair_rounds 3
+set antenna_iterations 5

@@ -24,21 +24,38 @@ if {[info exists antenna_block_inputs] && $antenna_block_inputs} {
   source flow/lib/block_antennas.tcl
 }
 
+# REPAIR BEFORE ROUTING
+# A block whose incremental routes are too slow for repair rounds is repaired once on placement parasitics.
+if {$repair_before_route} {
+  estimate_parasitics -placement
+  repair_design
+  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -max_utilization $max_utilization
+  remove_rebuffer_chains
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization -max_buffer_percent $hold_buffer_percent
+  detailed_placement
+  global_connect
+}
+
 # GLOBAL ROUTE
 set congestion $out/reports/5_1_grt.congestion.rpt
 file delete $congestion
-global_route -congestion_iterations 100 -congestion_report_file $congestion -verbose
+# A block that allows congestion leaves the last overflow to the detailed router, whose tracks the layer
+# adjustments above hold back from this router.
+set route_options [expr {$route_allow_congestion ? "-allow_congestion" : ""}]
+global_route -congestion_iterations $route_iterations -congestion_report_file $congestion -verbose {*}$route_options
 
 # ANTENNAS
-repair_antennas $kit_antenna_cell -iterations 5 -ratio_margin 30
-global_connect
+if {$antenna_iterations} {
+  repair_antennas $kit_antenna_cell -iterations $antenna_iterations -ratio_margin 30
+  global_connect
+}
 
 # TIMING AT GLOBAL ROUTE
 # Each repair changes wires that the next one times, so design and timing are repaired in rounds, each
 # followed by legalization and an incremental route of the moved cells. The router writes its congestion
 # report only when tiles overflow, so the last route's report replaces any older one.
 proc repair_round {} {
-  global setup_margin hold_margin max_utilization hold_buffer_percent congestion
+  global setup_margin hold_margin max_utilization hold_buffer_percent congestion route_options
   repair_design
   repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -max_utilization $max_utilization
   remove_rebuffer_chains
@@ -46,22 +63,24 @@ proc repair_round {} {
   global_route -start_incremental
   detailed_placement
   file delete $congestion
-  global_route -end_incremental -congestion_report_file $congestion
+  global_route -end_incremental -congestion_report_file $congestion {*}$route_options
   estimate_parasitics -global_routing
 }
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
 # A fresh global route after the repairs leaves the estimator inconsistent (EST-0104) for any further repair,
 # so the bank stays on incremental routes to the end.
-repair_round
-repair_round
-repair_round
+for {set round 0} {$round < $repair_rounds} {incr round} {
+  repair_round
+}
 global_connect
 
 # ANTENNAS AFTER REPAIR
-repair_antennas $kit_antenna_cell -iterations 5 -ratio_margin 30
-global_connect
-estimate_parasitics -global_routing
+if {$antenna_iterations} {
+  repair_antennas $kit_antenna_cell -iterations $antenna_iterations -ratio_margin 30
+  global_connect
+  estimate_parasitics -global_routing
+}
 
 # REPORTS
 proc congested_gcells {file} {
