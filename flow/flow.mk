@@ -71,7 +71,7 @@ $(BANK)/3_place.odb: $(BANK)/stamps/3_place
 	$(call run_stage,BLOCK=l2c_bank $(OPENROAD) flow/lib/place.tcl,$@)
 
 $(BANK)/stamps/4_cts: $(BANK)/3_place.odb FORCE
-	@$(STAMP) $@ $(BANK)/3_place.odb flow/lib/cts.tcl flow/lib/clock.tcl $(BANK_SETTINGS) $(FLOW_COMMON)
+	@$(STAMP) $@ $(BANK)/3_place.odb flow/lib/cts.tcl flow/lib/clock.tcl flow/lib/leaves.tcl $(BANK_SETTINGS) $(FLOW_COMMON)
 
 $(BANK)/4_cts.odb: $(BANK)/stamps/4_cts
 	$(call run_stage,BLOCK=l2c_bank $(OPENROAD) flow/lib/cts.tcl,$@)
@@ -83,7 +83,7 @@ $(BANK)/5_1_grt.odb: $(BANK)/stamps/5_1_grt
 	$(call run_stage,BLOCK=l2c_bank $(OPENROAD) flow/lib/grt.tcl,$@)
 
 $(BANK)/stamps/5_route: $(BANK)/5_1_grt.odb FORCE
-	@$(STAMP) $@ $(BANK)/5_1_grt.odb flow/lib/route.tcl flow/lib/clock.tcl $(BANK_SETTINGS) $(FLOW_COMMON)
+	@$(STAMP) $@ $(BANK)/5_1_grt.odb flow/lib/route.tcl flow/lib/clock.tcl flow/lib/guides.tcl $(BANK_SETTINGS) $(FLOW_COMMON)
 
 $(BANK)/5_route.odb: $(BANK)/stamps/5_route
 	$(call run_stage,BLOCK=l2c_bank $(OPENROAD) flow/lib/route.tcl,$@)

@@ -38,16 +38,24 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 200
+# Rounds of regrouping the flops of each tree among its leaf buffers after the tree is built.
+set cts_leaf_rounds 8
 set macro_clock_buffer sg13g2_buf_4
-# The SRAMs hang two levels above the leaves, so that the DOUT capture flops are clocked after the SRAM.
-set macro_clock_levels 2
+# The SRAMs hang three levels above the leaves, so that the DOUT capture flops are clocked after the SRAM and
+# the SRAM inputs need fewer hold cells.
+set macro_clock_levels 3
 
 # TIMING REPAIR
 set setup_margin 0.0
-set hold_margin 0.04
+set hold_margin 0.03
+# Hold is repaired from global route on, since the routed trunks move the gated trees' arrivals by up to 0.25 ns
+# from the placement estimate and the hold cells that the tree stage adds are then partly in the wrong places.
+set cts_hold_repair 0
 set max_utilization 95
 set hold_buffer_percent 40
 
 # ROUTING
 # Metal3 keeps a little more than the usual half, since the wires around the tag macro's corners crowd it.
 set route_adjustments {Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+# Rounds of antenna repair and rerouting after the detailed route.
+set route_antenna_rounds 3

@@ -1,5 +1,6 @@
 source flow/lib/common.tcl
 source flow/lib/clock.tcl
+source flow/lib/leaves.tcl
 open_stage $out/3_place.odb {slow fast}
 set_routing_layers -signal $signal_layers -clock $trunk_layer_range
 set detached [detach_macro_clocks]
@@ -10,6 +11,14 @@ repair_clock_inverters
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -repair_clock_nets -apply_ndr none
+
+# LEAF GROUPS
+if {[info exists cts_leaf_rounds]} {
+  lassign [regroup_leaf_sinks $cts_cluster_size $cts_leaf_rounds] moved removed
+  puts "leaf flops moved: $moved, empty leaves removed: $removed"
+  estimate_parasitics -placement
+  repair_clock_nets
+}
 
 # MACRO CLOCKS
 set attached [attach_macro_clocks $detached $macro_clock_buffer $macro_clock_levels]
@@ -31,7 +40,9 @@ foreach {layers adjustment} $route_adjustments {
 }
 global_route -congestion_iterations 100
 estimate_parasitics -global_routing
-set slow_drivers [slow_clock_drivers 0.30]
+# The clock pins must stay within 150 ps at the typical corner, which a slew set mostly by the wire meets only
+# below about 0.20 ns at the slow corner.
+set slow_drivers [slow_clock_drivers 0.20]
 puts "clock drivers upsized: [expr {[llength $slow_drivers] / 2}]"
 estimate_parasitics -placement
 foreach {inst master} $slow_drivers {
@@ -58,7 +69,9 @@ estimate_parasitics -placement
 # TIMING REPAIR
 # Setup is repaired at the slow corner and hold at both, with a small margin for the routed parasitics.
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization -max_buffer_percent $hold_buffer_percent
+if {![info exists cts_hold_repair] || $cts_hold_repair} {
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization -max_buffer_percent $hold_buffer_percent
+}
 detailed_placement
 check_placement -verbose
 global_connect

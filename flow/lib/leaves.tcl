@@ -1,0 +1,158 @@
+proc is_clock_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc is_flop_clock {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock] || [$inst findITerm GCLK] ne "NULL"} {
+    return 0
+  }
+  return [is_register_clock $iterm]
+}
+
+# The net that a clock buffer's tree hangs from: the clock port's net or a clock gate's output.
+proc tree_root {inst} {
+  set net [[$inst findITerm A] getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
+      return [$net getName]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Each flop goes to the closest leaf that still has room, the closest pairs first.
+proc assign_sinks {sinks places capacity} {
+  set pairs {}
+  set index 0
+  foreach sink $sinks {
+    set place [lindex $sink 2]
+    dict for {name leaf_place} $places {
+      lappend pairs [list [manhattan $place $leaf_place] $index $name]
+    }
+    incr index
+  }
+  set room $capacity
+  set assigned {}
+  foreach pair [lsort -integer -index 0 $pairs] {
+    lassign $pair distance index name
+    if {[dict exists $assigned $index] || [dict get $room $name] <= 0} continue
+    dict set assigned $index $name
+    dict incr room $name -1
+  }
+  return $assigned
+}
+
+# A clock buffer left without loads is removed, and so is each buffer above it that this leaves without loads.
+proc remove_unloaded_buffer {inst} {
+  set removed 0
+  while {$inst ne "NULL" && [is_clock_buffer $inst]} {
+    set output [[$inst findITerm X] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] > 1} break
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    incr removed
+    set inst NULL
+    if {$input ne "NULL" && [llength [$input getITerms]] == 1} {
+      set driver [driver_of $input]
+      if {$driver ne "NULL"} {
+        set inst [$driver getInst]
+      }
+    }
+  }
+  return $removed
+}
+
+# The tree builder clusters no clock net of fewer than 200 sinks, so each gated tree ends in leaves of 4 flops
+# that can be as wide as the tree (700 um). The flops of every tree are therefore given again to that tree's
+# leaf buffers. Each round gives every flop to the closest leaf with room, up to the fanout limit, and then
+# moves each leaf to the middle of its flops, so the leaves settle on the groups that placement made. A leaf
+# that also drives other clock cells has room for fewer flops, and a leaf left with no load is removed.
+proc regroup_leaf_sinks {fanout_limit rounds} {
+  set block [ord::get_db_block]
+
+  # LEAVES BY TREE
+  set trees {}
+  foreach inst [$block getInsts] {
+    if {![is_clock_buffer $inst]} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    set flops {}
+    set others 0
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[is_flop_clock $iterm]} {
+        lappend flops $iterm
+      } else {
+        incr others
+      }
+    }
+    if {![llength $flops]} continue
+    dict lappend trees [tree_root $inst] [list $inst [expr {$fanout_limit - $others}] $flops]
+  }
+
+  set moved 0
+  set removed 0
+  dict for {root leaves} $trees {
+    if {[llength $leaves] < 2} continue
+    set capacity {}
+    set places {}
+    set sinks {}
+    foreach leaf $leaves {
+      lassign $leaf inst room flops
+      set name [$inst getName]
+      dict set capacity $name $room
+      dict set places $name [center [$inst findITerm A]]
+      foreach iterm $flops {
+        lappend sinks [list $iterm $inst [center $iterm]]
+      }
+    }
+
+    # CLOSEST PAIRS FIRST
+    for {set round 0} {$round < $rounds} {incr round} {
+      set assigned [assign_sinks $sinks $places $capacity]
+      set groups {}
+      dict for {index name} $assigned {
+        dict lappend groups $name [lindex $sinks $index 2]
+      }
+      dict for {name group} $groups {
+        set xs [lsort -integer [lmap point $group {lindex $point 0}]]
+        set ys [lsort -integer [lmap point $group {lindex $point 1}]]
+        set middle [expr {[llength $group] / 2}]
+        dict set places $name [list [lindex $xs $middle] [lindex $ys $middle]]
+      }
+    }
+
+    # RECONNECT
+    dict for {name place} $places {
+      set inst [$block findInst $name]
+      set master [$inst getMaster]
+      lassign $place x y
+      $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    }
+    set index 0
+    foreach sink $sinks {
+      lassign $sink iterm old
+      set new [$block findInst [dict get $assigned $index]]
+      if {$new ne $old} {
+        $iterm disconnect
+        $iterm connect [[$new findITerm X] getNet]
+        incr moved
+      }
+      incr index
+    }
+    foreach leaf $leaves {
+      incr removed [remove_unloaded_buffer [lindex $leaf 0]]
+    }
+  }
+  return [list $moved $removed]
+}
