@@ -46,6 +46,7 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 200
 # The trial route of the tree stage is left out, since at the top it ran over half an hour.
 set clock_trial_route 0
+set clock_driver_slew 0.30
 set macro_clock_buffer sg13g2_buf_4
 set macro_clock_levels 2
 set block_clock clk_core
