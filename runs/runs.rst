@@ -116,3 +116,53 @@ Each row is one run of the flow that decided something, in order. Setup is at th
      - 0
      - 409,116
      - Bank ECO stage
+   * - 11
+     - ``l2c``
+     - clock tree, banks fed by repeater chains
+     - -0.63
+     - -1.3
+     - +0.07 / +0.04
+     - 
+     - 
+     - 612,378
+     - Top first pass
+   * - 12
+     - ``l2c``
+     - global route, one repair before routing
+     - -2.86
+     - -34.4
+     - -0.58 / -0.63
+     - 4,513
+     - 
+     - 612,774
+     - Top first pass
+   * - 13
+     - ``l2c``
+     - detailed route, stopped at iteration 12 at the session's end
+     - 
+     - 
+     - 
+     - 
+     - 3,501
+     - 
+     - Top first pass
+   * - 14
+     - ``l2c_bank``
+     - detailed route and final, leaf regrouping and trunk guides
+     - -0.71
+     - -3.9
+     - -0.03 / -0.06
+     - 0
+     - 0
+     - 399,930
+     - 
+   * - 15
+     - ``l2c_bank``
+     - ECO on run 14
+     - +0.27
+     - 0
+     - -0.05 / -0.24
+     - 0
+     - 0
+     - 405,863
+     - 

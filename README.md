@@ -10,7 +10,7 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 
 ## Status
 
-The design is **not signed off**. The RTL, its testbench and both protocol models pass, and both levels are placed on the designed floorplan at the real clock. The bank is routed to GDS, and its whole `signoff run` ends SIGNOFF OPEN: DRC, LVS, equivalence, gate-level simulation, crossings, grid and IR drop pass, and its setup and hold slack, slew, clock slew, antennas and record stand in the pending list ([runs/bank_first_signoff.rst](runs/bank_first_signoff.rst)). A scripted ECO stage on the routed bank (`make bank-eco`, run 10) brings setup to -0.047 ns and clock slew to 0.45 ns but leaves hold at -0.21 ns, and has not been signed off yet ([runs/bank_eco.rst](runs/bank_eco.rst)). The top has gone through its clock tree only on interim bank views and has no whole run yet. Every open item stands in [signoff/pending](signoff/pending), and the runs are in [runs/runs.rst](runs/runs.rst).
+The design is **not signed off**. The RTL, its testbench and both protocol models pass, and both levels are placed on the designed floorplan at the real clock. The bank is routed to GDS, and its whole `signoff run` ends SIGNOFF OPEN: DRC, LVS, equivalence, gate-level simulation, crossings, grid and IR drop pass, and its setup and hold slack, slew, clock slew, antennas and record stand in the pending list ([runs/bank_first_signoff.rst](runs/bank_first_signoff.rst)). A scripted ECO stage on the routed bank (`make bank-eco`, run 10) brings setup to -0.047 ns and clock slew to 0.45 ns but leaves hold at -0.21 ns, and has not been signed off yet ([runs/bank_eco.rst](runs/bank_eco.rst)). The top has been through its clock tree (banks fed from the clock port by repeater chains) and global route, and its first detailed route had not finished when the last session ended, so it has no GDS and no whole run yet ([runs/top_first_pass.rst](runs/top_first_pass.rst)). The merged bank flow (runs 14 and 15) routes the bank with no router violation or antenna net at 53.3% utilization, but has had no `signoff run`. Every open item stands in [signoff/pending](signoff/pending), and the runs are in [runs/runs.rst](runs/runs.rst).
 
 ## Targets
 
