@@ -355,7 +355,7 @@ The top is a 3:2 rectangle of about 3,850 x 2,570 um with the banks 2x2 around a
 - The spine runs east to west between the bank rows. Its height is set by the wires crossing its centre: four core request buses (4 x 167), four bank response lanes (4 x 138), and the far banks' memory and flush signals, about 2,000 wires on Metal3 and Metal5 at 0.42 um pitch. With about half of the raw tracks usable after the grid, the global-route adjustments and the mode SRAM's blockage, that is about 900 um.
 - The 3:2 outline then leaves a stem of about 550 um between the two southern banks, which carries the south pins up to the spine. The channel between the two northern banks is plain and at most 40 um wide.
 - West end of the spine: core 0 and core 1 ports, pins on the west edge within the spine height. East end: cores 2 and 3. Each ``xbar_arb`` sits at its bank's mouth.
-- Spine centre: the mode-table SRAM against the spine's north edge, pins facing south, with ``flush_seq`` and ``csr``.
+- Spine centre: ``flush_seq`` and ``csr``. The mode-table SRAM stands near the spine's north edge just west of the stem's head, pins facing south, with an 80 um channel above it for the wires to the northern banks' pins. Placed at the centre, over the stem's head, it blocked Metal1 to Metal4 on the path from the northern banks to the stem.
 - Stem: ``mem_arb`` and its queue, the AXI and register port registers near their pins, and the clock pins at the stem's middle. Nothing is placed over the stem's axis, where the clock trunk runs.
 - Clock: trunk up the stem to the spine centre, then a balanced tree along the spine to the four bank clock pins and the top's leaf clusters. The top's flops are timed to arrive with the banks' flops.
 - Grid: Metal5 and TopMetal1 in the spine and stem, TopMetal2 over the whole die, joined to the banks' TopMetal1 pins. Signals use Metal1 to TopMetal1 and never cross a bank.

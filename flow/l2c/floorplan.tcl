@@ -93,13 +93,16 @@ place_macro -macro_name $bank2 -location [list $margin_x $margin_y] -orientation
 place_macro -macro_name $bank3 -location [list [expr {$width - $margin_x - $bank_width}] $margin_y] -orientation R180
 
 # MODE TABLE
-# At the spine's centre near its north edge, with its pins facing south into the spine. The channel above it
-# carries the wires to the northern banks' pins over it, which a halo alone left 12 um for.
+# Near the spine's north edge, with its pins facing south into the spine, and just west of the stem's head.
+# At the centre it stood across the path from the northern banks to the stem and blocked Metal1 to Metal4
+# there, which left 4,500 overflows along its sides at global route. The channel above it carries the wires
+# to the northern bank pins over it.
 set mode_macros [instances_of RM_IHPSG13_1P_512x64_c2_bm_bist]
 if {[llength $mode_macros] != 1} {
   error "expected one mode table macro, found: $mode_macros"
 }
-set mode_x [expr {round(($width - $mode_width) / 2 / $site_width) * $site_width}]
+set stem_west [expr {$margin_x + $bank_width}]
+set mode_x [expr {round(($stem_west - $mode_stem_gap - $mode_width) / $site_width) * $site_width}]
 set mode_y [expr {floor(($north_y - $mode_channel - $mode_height) / $row_height) * $row_height}]
 place_macro -macro_name [lindex $mode_macros 0] -location [list $mode_x $mode_y] -orientation R0
 

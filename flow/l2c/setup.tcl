@@ -19,6 +19,8 @@ set bank_channel 40.0
 set macro_halo 10.0
 # Between the mode table and the northern banks, for the wires to the 308 bank pins above it.
 set mode_channel 80.0
+# Between the mode table's east edge and the line of the stem's west edge.
+set mode_stem_gap 20.0
 # Horizontal signal layers across the spine, and the share of their tracks left after the grid and the router's adjustments.
 set spine_layers {Metal3 Metal5}
 set spine_track_use 0.5
@@ -47,6 +49,9 @@ set cts_buffer_distance 200
 # The trial route of the tree stage is left out, since at the top it ran over half an hour.
 set clock_trial_route 0
 set clock_driver_slew 0.30
+# Rounds of regrouping the flops of each tree among its leaf buffers, for the gated trees whose registers lie
+# far apart along the spine.
+set cts_leaf_rounds 8
 set macro_clock_buffer sg13g2_buf_4
 set macro_clock_levels 2
 set block_clock clk_core
@@ -67,11 +72,14 @@ set route_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0
 # so the rest is left to the detailed router.
 set route_iterations 10
 set route_allow_congestion 1
-# Each incremental route of the whole top took five to ten minutes, and antenna repair alone ran three of them
-# in half an hour. The top is repaired once before global routing, and its antennas are left to the routed
+# The top is repaired once before global routing and once more on the global routes, whose detours through
+# the crowded spine left long unbuffered wires and hold misses that placement estimates do not show. Antenna
+# repair at global route ran three incremental routes in half an hour, so antennas are left to the routed
 # database.
 set repair_before_route 1
-set repair_rounds 0
+set repair_rounds 1
 set antenna_iterations 0
 # The banks' abstracts carry no antenna values, so their pins get diodes before global routing.
 set antenna_block_inputs 1
+# Rounds of antenna repair and rerouting after the detailed route.
+set route_antenna_rounds 2
