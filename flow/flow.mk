@@ -1,6 +1,10 @@
 export TMPDIR ?= /tmp
 PYTHON ?= python3
 OPENROAD ?= openroad -threads 4 -no_splash -exit
+# Thread counts are pinned, since the placer and the routers give other results at another count.
+BANK_OPENROAD ?= openroad -threads 8 -no_splash -exit
+TOP_OPENROAD ?= openroad -threads 4 -no_splash -exit
+TOP_ROUTE_OPENROAD ?= openroad -threads 8 -no_splash -exit
 YOSYS ?= yosys
 STAMP = $(PYTHON) scripts/stamp.py
 
@@ -61,39 +65,39 @@ $(BANK)/stamps/2_floorplan: $(BANK)/1_synth.v $(KIT_FILES) FORCE
 		flow/l2c_bank/pins.tcl flow/l2c_bank/pdn.tcl $(BANK_SETTINGS) $(FLOW_COMMON)
 
 $(BANK)/2_floorplan.odb: $(BANK)/stamps/2_floorplan
-	$(call run_stage,BLOCK=l2c_bank $(OPENROAD) flow/lib/floorplan.tcl,$@)
+	$(call run_stage,BLOCK=l2c_bank $(BANK_OPENROAD) flow/lib/floorplan.tcl,$@)
 
 $(BANK)/stamps/3_place: $(BANK)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $(BANK)/2_floorplan.odb flow/lib/place.tcl flow/lib/scan.tcl flow/l2c_bank/pins.tcl \
 		$(BANK_SETTINGS) $(FLOW_COMMON)
 
 $(BANK)/3_place.odb: $(BANK)/stamps/3_place
-	$(call run_stage,BLOCK=l2c_bank $(OPENROAD) flow/lib/place.tcl,$@)
+	$(call run_stage,BLOCK=l2c_bank $(BANK_OPENROAD) flow/lib/place.tcl,$@)
 
 $(BANK)/stamps/4_cts: $(BANK)/3_place.odb FORCE
 	@$(STAMP) $@ $(BANK)/3_place.odb flow/lib/cts.tcl flow/lib/clock.tcl flow/lib/leaves.tcl $(BANK_SETTINGS) $(FLOW_COMMON)
 
 $(BANK)/4_cts.odb: $(BANK)/stamps/4_cts
-	$(call run_stage,BLOCK=l2c_bank $(OPENROAD) flow/lib/cts.tcl,$@)
+	$(call run_stage,BLOCK=l2c_bank $(BANK_OPENROAD) flow/lib/cts.tcl,$@)
 
 $(BANK)/stamps/5_1_grt: $(BANK)/4_cts.odb FORCE
 	@$(STAMP) $@ $(BANK)/4_cts.odb flow/lib/grt.tcl $(BANK_SETTINGS) $(FLOW_COMMON)
 
 $(BANK)/5_1_grt.odb: $(BANK)/stamps/5_1_grt
-	$(call run_stage,BLOCK=l2c_bank $(OPENROAD) flow/lib/grt.tcl,$@)
+	$(call run_stage,BLOCK=l2c_bank $(BANK_OPENROAD) flow/lib/grt.tcl,$@)
 
 $(BANK)/stamps/5_route: $(BANK)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $(BANK)/5_1_grt.odb flow/lib/route.tcl flow/lib/clock.tcl flow/lib/guides.tcl $(BANK_SETTINGS) $(FLOW_COMMON)
 
 $(BANK)/5_route.odb: $(BANK)/stamps/5_route
-	$(call run_stage,BLOCK=l2c_bank $(OPENROAD) flow/lib/route.tcl,$@)
+	$(call run_stage,BLOCK=l2c_bank $(BANK_OPENROAD) flow/lib/route.tcl,$@)
 
 $(BANK)/stamps/6_final: $(BANK)/5_route.odb FORCE
 	@$(STAMP) $@ $(BANK)/5_route.odb flow/lib/final.tcl scripts/stream_gds.py scripts/layout_image.py $(BANK_SETTINGS) \
 		$(FLOW_COMMON)
 
 $(BANK)/6_final.odb $(BANK)/6_final.def $(BANK)/6_final.v $(BANK)/6_final.spef $(BANK)/6_final.gds &: $(BANK)/stamps/6_final
-	$(call run_stage,BLOCK=l2c_bank $(OPENROAD) flow/lib/final.tcl,$(BANK)/6_final.odb)
+	$(call run_stage,BLOCK=l2c_bank $(BANK_OPENROAD) flow/lib/final.tcl,$(BANK)/6_final.odb)
 	$(call run_stage,$(STREAM_GDS) --def $(BANK)/6_final.def --top l2c_bank $(BANK_STREAM) --out $(BANK)/6_final.gds,$(BANK)/6_final.gds)
 	$(call run_stage,$(LAYOUT_IMAGE) --gds $(BANK)/6_final.gds --out $(BANK)/reports/6_final.layout.png \
 		--congestion $(BANK)/reports/5_1_grt.congestion.rpt,$(BANK)/reports/6_final.layout.png)
@@ -104,23 +108,36 @@ bank-route: $(BANK)/5_route.odb
 bank-final: $(BANK)/6_final.gds
 
 # ECO
-$(BANK)/stamps/7_eco: $(BANK)/6_final.odb FORCE
-	@$(STAMP) $@ $(BANK)/6_final.odb $(BANK)/6_final.spef flow/l2c_bank/eco.tcl flow/lib/eco.tcl flow/lib/clock.tcl \
-		scripts/stream_gds.py $(BANK_SETTINGS) $(FLOW_COMMON)
+# A round on the routed bank repairs on the sign-off extraction of the database before it. Its database is not
+# the signed one yet, since it left clock nets open (runs/bank_eco.rst).
+BANK_SIGNED := 6_final
+BANK_ECO_FILES = $(foreach ext,odb def v spef gds,$(BANK)/$(1).$(ext))
 
-$(BANK)/7_eco.odb $(BANK)/7_eco.def $(BANK)/7_eco.v $(BANK)/7_eco.spef $(BANK)/7_eco.gds &: $(BANK)/stamps/7_eco
-	$(call run_stage,BLOCK=l2c_bank $(OPENROAD) flow/l2c_bank/eco.tcl,$(BANK)/7_eco.odb)
-	$(call run_stage,$(STREAM_GDS) --def $(BANK)/7_eco.def --top l2c_bank $(BANK_STREAM) --out $(BANK)/7_eco.gds,$(BANK)/7_eco.gds)
+define bank_eco_round
+$(BANK)/stamps/$(2): $(BANK)/$(1).odb FORCE
+	@$$(STAMP) $$@ $(BANK)/$(1).odb $(BANK)/$(1).gds flow/l2c_bank/eco.tcl flow/lib/eco.tcl flow/lib/clock.tcl \
+		flow/lib/guides.tcl scripts/stream_gds.py signoff/l2c_bank.toml $$(BANK_SETTINGS) $$(FLOW_COMMON)
+
+$(call BANK_ECO_FILES,$(2)) &: $(BANK)/stamps/$(2)
+	$$(call run_stage,signoff run signoff/l2c_bank.toml --only parasitics -D stage=$(1) -j 4 --out $(BANK)/parasitics_$(1),$(BANK)/parasitics_$(1))
+	$$(call run_stage,BLOCK=l2c_bank ECO_FROM=$(1) ECO_TO=$(2) ECO_PARASITICS=$(BANK)/parasitics_$(1)/parasitics \
+		$$(BANK_OPENROAD) flow/l2c_bank/eco.tcl,$(BANK)/$(2).odb)
+	$$(call run_stage,$$(STREAM_GDS) --def $(BANK)/$(2).def --top l2c_bank $$(BANK_STREAM) --out $(BANK)/$(2).gds,$(BANK)/$(2).gds)
+	$$(call run_stage,$$(LAYOUT_IMAGE) --gds $(BANK)/$(2).gds --out $(BANK)/reports/$(2).layout.png \
+		--congestion $(BANK)/reports/5_1_grt.congestion.rpt,$(BANK)/reports/$(2).layout.png)
+endef
+
+$(eval $(call bank_eco_round,6_final,7_eco))
 
 bank-eco: $(BANK)/7_eco.gds
 
-$(BANK)/stamps/views: $(BANK)/6_final.odb FORCE
-	@$(STAMP) $@ $(BANK)/6_final.odb $(BANK)/6_final.spef flow/lib/views.tcl $(BANK_SETTINGS) $(FLOW_COMMON)
+$(BANK)/stamps/views: $(BANK)/$(BANK_SIGNED).odb FORCE
+	@$(STAMP) $@ $(BANK)/$(BANK_SIGNED).odb $(BANK)/$(BANK_SIGNED).spef flow/lib/views.tcl $(BANK_SETTINGS) $(FLOW_COMMON)
 
 $(BANK_VIEWS) &: $(BANK)/stamps/views
-	$(call run_stage,BLOCK=l2c_bank CORNER_ROLE=slow TIMING_MODEL=1 $(OPENROAD) flow/lib/views.tcl,$(BANK)/views/slow)
-	$(call run_stage,BLOCK=l2c_bank CORNER_ROLE=typical TIMING_MODEL=1 $(OPENROAD) flow/lib/views.tcl,$(BANK)/views/typical)
-	$(call run_stage,BLOCK=l2c_bank CORNER_ROLE=fast TIMING_MODEL=1 $(OPENROAD) flow/lib/views.tcl,$(BANK)/views/fast)
+	$(call run_stage,BLOCK=l2c_bank STAGE=$(BANK_SIGNED) CORNER_ROLE=slow TIMING_MODEL=1 $(OPENROAD) flow/lib/views.tcl,$(BANK)/views/slow)
+	$(call run_stage,BLOCK=l2c_bank STAGE=$(BANK_SIGNED) CORNER_ROLE=typical TIMING_MODEL=1 $(OPENROAD) flow/lib/views.tcl,$(BANK)/views/typical)
+	$(call run_stage,BLOCK=l2c_bank STAGE=$(BANK_SIGNED) CORNER_ROLE=fast TIMING_MODEL=1 $(OPENROAD) flow/lib/views.tcl,$(BANK)/views/fast)
 
 # TOP
 TOP_SETTINGS := flow/l2c/setup.tcl constraints/l2c.func.sdc
@@ -140,40 +157,40 @@ $(TOP)/stamps/2_floorplan: $(TOP)/1_synth.v $(BANK_VIEWS) FORCE
 		flow/l2c/pins.tcl flow/l2c/pdn.tcl $(TOP_SETTINGS) $(FLOW_COMMON)
 
 $(TOP)/2_floorplan.odb: $(TOP)/stamps/2_floorplan
-	$(call run_stage,BLOCK=l2c $(OPENROAD) flow/lib/floorplan.tcl,$@)
+	$(call run_stage,BLOCK=l2c $(TOP_OPENROAD) flow/lib/floorplan.tcl,$@)
 
 $(TOP)/stamps/3_place: $(TOP)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $(TOP)/2_floorplan.odb $(BANK_VIEWS) flow/lib/place.tcl flow/lib/scan.tcl flow/l2c/pins.tcl \
 		$(TOP_SETTINGS) $(FLOW_COMMON)
 
 $(TOP)/3_place.odb: $(TOP)/stamps/3_place
-	$(call run_stage,BLOCK=l2c $(OPENROAD) flow/lib/place.tcl,$@)
+	$(call run_stage,BLOCK=l2c $(TOP_OPENROAD) flow/lib/place.tcl,$@)
 
 $(TOP)/stamps/4_cts: $(TOP)/3_place.odb FORCE
 	@$(STAMP) $@ $(TOP)/3_place.odb $(BANK_VIEWS) flow/lib/cts.tcl flow/lib/clock.tcl $(TOP_SETTINGS) $(FLOW_COMMON)
 
 $(TOP)/4_cts.odb: $(TOP)/stamps/4_cts
-	$(call run_stage,BLOCK=l2c $(OPENROAD) flow/lib/cts.tcl,$@)
+	$(call run_stage,BLOCK=l2c $(TOP_OPENROAD) flow/lib/cts.tcl,$@)
 
 $(TOP)/stamps/5_1_grt: $(TOP)/4_cts.odb FORCE
 	@$(STAMP) $@ $(TOP)/4_cts.odb flow/lib/grt.tcl flow/lib/block_antennas.tcl $(TOP_SETTINGS) $(FLOW_COMMON)
 
 $(TOP)/5_1_grt.odb: $(TOP)/stamps/5_1_grt
-	$(call run_stage,BLOCK=l2c $(OPENROAD) flow/lib/grt.tcl,$@)
+	$(call run_stage,BLOCK=l2c $(TOP_OPENROAD) flow/lib/grt.tcl,$@)
 
 $(TOP)/stamps/5_route: $(TOP)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $(TOP)/5_1_grt.odb flow/lib/route.tcl flow/lib/clock.tcl $(TOP_SETTINGS) $(FLOW_COMMON)
 
 $(TOP)/5_route.odb: $(TOP)/stamps/5_route
-	$(call run_stage,BLOCK=l2c $(OPENROAD) flow/lib/route.tcl,$@)
+	$(call run_stage,BLOCK=l2c $(TOP_ROUTE_OPENROAD) flow/lib/route.tcl,$@)
 
-$(TOP)/stamps/6_final: $(TOP)/5_route.odb $(BANK)/6_final.gds FORCE
-	@$(STAMP) $@ $(TOP)/5_route.odb $(BANK)/6_final.gds flow/lib/final.tcl scripts/stream_gds.py $(TOP_SETTINGS) $(FLOW_COMMON)
+$(TOP)/stamps/6_final: $(TOP)/5_route.odb $(BANK)/$(BANK_SIGNED).gds FORCE
+	@$(STAMP) $@ $(TOP)/5_route.odb $(BANK)/$(BANK_SIGNED).gds flow/lib/final.tcl scripts/stream_gds.py $(TOP_SETTINGS) $(FLOW_COMMON)
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final.gds &: $(TOP)/stamps/6_final
-	$(call run_stage,BLOCK=l2c $(OPENROAD) flow/lib/final.tcl,$(TOP)/6_final.odb)
+	$(call run_stage,BLOCK=l2c $(TOP_OPENROAD) flow/lib/final.tcl,$(TOP)/6_final.odb)
 	$(call run_stage,$(STREAM_GDS) --def $(TOP)/6_final.def --top l2c --out $(TOP)/6_final.gds $(BANK_STREAM) --lef $(BANK)/views/l2c_bank.lef \
-		--gds $(BANK)/6_final.gds,$(TOP)/6_final.gds)
+		--gds $(BANK)/$(BANK_SIGNED).gds,$(TOP)/6_final.gds)
 	$(call run_stage,$(LAYOUT_IMAGE) --gds $(TOP)/6_final.gds --out $(TOP)/reports/6_final.layout.png \
 		--congestion $(TOP)/reports/5_1_grt.congestion.rpt,$(TOP)/reports/6_final.layout.png)
 

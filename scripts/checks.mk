@@ -38,8 +38,10 @@ reset-x-fails:
 # SCAN-SHIFT
 # Each level's final netlist once it has one, and a netlist written from its placed database before. The top is
 # simulated with the bank's netlist under each bank instance.
-stage_of = $(if $(wildcard $(1)/6_final.v),final,place)
-netlist_of = $(if $(wildcard $(1)/6_final.v),$(1)/6_final.v,$(CHECKS)/scan_shift/$(notdir $(1)).place.v)
+# The bank's final netlist is its last ECO round's.
+final_name = $(if $(filter %l2c_bank,$(1)),$(BANK_SIGNED),6_final)
+stage_of = $(if $(wildcard $(1)/$(call final_name,$(1)).v),final,place)
+netlist_of = $(if $(wildcard $(1)/$(call final_name,$(1)).v),$(1)/$(call final_name,$(1)).v,$(CHECKS)/scan_shift/$(notdir $(1)).place.v)
 write_placed_netlist = $(if $(filter place,$(call stage_of,$(1))),DATABASE=$(1)/3_place.odb \
 	NETLIST=$(call netlist_of,$(1)) $(OPENROAD) scripts/write_netlist.tcl > $(CHECKS)/scan_shift/$(notdir $(1)).netlist.log,true)
 
@@ -73,9 +75,9 @@ scan-shift-fails:
 # INSERTION-DELAY
 # Each level from its latest database after the tree, with that stage's parasitics where the flow extracted them.
 # The top counts the banks' latency from their timing views until both levels are final, and is then read flat.
-latest_tree = $(firstword $(wildcard $(1)/6_final.odb $(1)/5_route.odb $(1)/4_cts.odb) $(1)/4_cts.odb)
+latest_tree = $(firstword $(wildcard $(1)/$(call final_name,$(1)).odb $(1)/5_route.odb $(1)/4_cts.odb) $(1)/4_cts.odb)
 both_final = $(and $(wildcard $(CHECK_TOP)/6_final.v),$(wildcard $(CHECK_TOP)/6_final.spef),\
-	$(wildcard $(CHECK_BANK)/6_final.v),$(wildcard $(CHECK_BANK)/6_final.spef))
+	$(wildcard $(CHECK_BANK)/$(BANK_SIGNED).v),$(wildcard $(CHECK_BANK)/$(BANK_SIGNED).spef))
 insertion_database = DATABASE=$(call latest_tree,$(1)) SPEF=$(wildcard $(patsubst %.odb,%.spef,$(call latest_tree,$(1))))
 
 insertion-delay: insertion-delay-bank insertion-delay-top
@@ -96,7 +98,7 @@ insertion-delay-top:
 
 # TRUNK-RULE
 # Each level's routed database. Both levels' reports go into build/checks/trunk_rule.txt, which is handed off.
-trunk_source = $(if $(wildcard $(1)/6_final.def),--def $(1)/6_final.def,--database $(1)/5_route.odb)
+trunk_source = $(if $(wildcard $(1)/$(call final_name,$(1)).def),--def $(1)/$(call final_name,$(1)).def,--database $(1)/5_route.odb)
 
 trunk-rule:
 	@mkdir -p $(CHECKS)/trunk_rule
@@ -119,8 +121,8 @@ trunk-rule-fails:
 # UTILIZATION
 # The specification's figure is taken on the routed bank. Before routing the latest database stands in, and the
 # report says so.
-UTILIZATION_DB = $(firstword $(wildcard $(CHECK_BANK)/6_final.odb $(CHECK_BANK)/5_route.odb $(CHECK_BANK)/4_cts.odb \
-	$(CHECK_BANK)/3_place.odb) $(CHECK_BANK)/6_final.odb)
+UTILIZATION_DB = $(firstword $(wildcard $(CHECK_BANK)/$(BANK_SIGNED).odb $(CHECK_BANK)/6_final.odb $(CHECK_BANK)/5_route.odb $(CHECK_BANK)/4_cts.odb \
+	$(CHECK_BANK)/3_place.odb) $(CHECK_BANK)/$(BANK_SIGNED).odb)
 
 utilization:
 	$(PYTHON) scripts/check_utilization.py --block l2c_bank --database $(UTILIZATION_DB) --out $(CHECKS)/utilization.txt

@@ -16,7 +16,8 @@ proc level_files {name role} {
       return [list $netlist $spef signoff]
     }
   }
-  return [list build/$name/6_final.v build/$name/6_final.spef flow]
+  set stage [expr {$name eq "l2c_bank" ? "6_final" : "6_final"}]
+  return [list build/$name/$stage.v build/$name/$stage.spef flow]
 }
 
 lassign [level_files $top $role] top_netlist top_spef top_source

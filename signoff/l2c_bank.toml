@@ -1,10 +1,14 @@
 include = "signoff/l2c_bank.limits.toml"
 design = "designs/l2c_bank.json"
 
+# The ECO stage reads the sign-off extraction of the database named here.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/l2c_bank/1_synth.v"
-odb = "build/l2c_bank/6_final.odb"
-gds = "build/l2c_bank/6_final.gds"
+odb = "build/l2c_bank/$stage.odb"
+gds = "build/l2c_bank/$stage.gds"
 
 [[mode]]
 name = "func"
