@@ -64,3 +64,10 @@ set_output_delay {*}$register_side -min 0.0 $register_outputs
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
 # The pins do not change during shift, so there is no hold requirement at the port.
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
+
+# CLK_REG AND CLK_CORE
+# No scan chain mixes the two clocks, so in shift every path between them ends on a functional D pin that the
+# scan enable keeps from capturing. Hold is dropped on those paths alone, and setup keeps its period.
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+# As above, in the other direction.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]

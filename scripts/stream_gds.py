@@ -10,6 +10,44 @@ def fail(message):
     sys.exit(1)
 
 
+def block_macros(paths):
+    blocks = set()
+    for path in paths:
+        macro = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    macro = words[1]
+                elif macro and words[:2] == ["CLASS", "BLOCK"]:
+                    blocks.add(macro)
+    return blocks
+
+
+# Lower-left corners of each master's placed components, in database units.
+def def_placements(path, dbu):
+    units = 1000
+    placements = {}
+    in_components = False
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS" and len(words) >= 4:
+                units = int(words[3])
+            elif words[0] == "COMPONENTS":
+                in_components = True
+            elif words[:2] == ["END", "COMPONENTS"]:
+                in_components = False
+            elif in_components and words[0] == "-" and "(" in words:
+                at = words.index("(")
+                x = round(int(words[at + 1]) / units / dbu)
+                y = round(int(words[at + 2]) / units / dbu)
+                placements.setdefault(words[2], set()).add((x, y))
+    return placements
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -42,6 +80,26 @@ def main():
             cell.clear()
     for path in args.gds:
         layout.read(path)
+
+    # PLACEMENT OF BLOCKS
+    # The DEF reader places a mirrored or turned block whose LEF gives no ORIGIN at the DEF location itself,
+    # without the shift by its size, so each block instance is moved until its outline starts at the DEF
+    # location. An instance that matches no DEF location fails.
+    placements = def_placements(args.def_file, layout.dbu)
+    blocks = block_macros(args.lef)
+    for inst in list(top.each_inst()):
+        name = inst.cell.name
+        if name not in blocks or name not in placements:
+            continue
+        box = inst.bbox()
+        corner = (box.left, box.bottom)
+        origin = (inst.trans.disp.x, inst.trans.disp.y)
+        if corner in placements[name]:
+            continue
+        if origin not in placements[name]:
+            fail(f"{name} at {origin[0]} {origin[1]} matches no placement in {args.def_file}")
+        shift = db.Vector(origin[0] - corner[0], origin[1] - corner[1])
+        inst.transform(db.Trans(shift))
 
     result = db.Layout()
     result.dbu = layout.dbu

@@ -73,12 +73,11 @@ set route_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0
 set route_iterations 10
 set route_allow_congestion 1
 # The top is repaired once before global routing and once more on the global routes, whose detours left long
-# unbuffered wires and hold misses that placement estimates do not show. Antennas are repaired at global
-# route as well, since 948 diodes added after the detailed route left shorts that took the router ten minutes
-# an iteration.
+# unbuffered wires and hold misses that placement estimates do not show. Antennas are repaired on the routed
+# database only, since the antenna repair's own global route stops on the top's last overflows (GRT-0232).
 set repair_before_route 1
 set repair_rounds 1
-set antenna_iterations 3
+set antenna_iterations 0
 # The banks' abstracts carry no antenna values, so their pins get diodes before global routing.
 set antenna_block_inputs 1
 # Rounds of antenna repair and rerouting after the detailed route.
