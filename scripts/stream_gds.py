@@ -10,17 +10,22 @@ def fail(message):
     sys.exit(1)
 
 
+# Outline size of each LEF macro of class BLOCK, in um.
 def block_macros(paths):
-    blocks = set()
+    blocks = {}
     for path in paths:
         macro = None
+        block = False
         with open(path) as handle:
             for line in handle:
-                words = line.split()
+                words = line.replace(";", " ").split()
                 if words[:1] == ["MACRO"]:
                     macro = words[1]
+                    block = False
                 elif macro and words[:2] == ["CLASS", "BLOCK"]:
-                    blocks.add(macro)
+                    block = True
+                elif macro and block and words[:1] == ["SIZE"]:
+                    blocks[macro] = (float(words[1]), float(words[3]))
     return blocks
 
 
@@ -83,23 +88,27 @@ def main():
 
     # PLACEMENT OF BLOCKS
     # The DEF reader places a mirrored or turned block whose LEF gives no ORIGIN at the DEF location itself,
-    # without the shift by its size, so each block instance is moved until its outline starts at the DEF
-    # location. An instance that matches no DEF location fails.
+    # without the shift by its size, and it lines up an SRAM's GDS outline, which reaches 0.225 um below the
+    # LEF's, with the DEF location instead of its origin. Each block instance is therefore put where its LEF
+    # outline starts at its DEF location. An instance that matches no DEF location fails.
     placements = def_placements(args.def_file, layout.dbu)
     blocks = block_macros(args.lef)
     for inst in list(top.each_inst()):
         name = inst.cell.name
         if name not in blocks or name not in placements:
             continue
-        box = inst.bbox()
-        corner = (box.left, box.bottom)
+        width, height = (round(size / layout.dbu) for size in blocks[name])
+        turn = db.Trans(inst.trans.rot, inst.trans.is_mirror(), 0, 0)
+        outline = turn * db.Box(0, 0, width, height)
+        corner = (outline.left + inst.trans.disp.x, outline.bottom + inst.trans.disp.y)
         origin = (inst.trans.disp.x, inst.trans.disp.y)
-        if corner in placements[name]:
-            continue
-        if origin not in placements[name]:
+        near = [place for place in placements[name] if abs(place[0] - corner[0]) + abs(place[1] - corner[1]) <= 1000]
+        if not near and origin in placements[name]:
+            near = [origin]
+        if not near:
             fail(f"{name} at {origin[0]} {origin[1]} matches no placement in {args.def_file}")
-        shift = db.Vector(origin[0] - corner[0], origin[1] - corner[1])
-        inst.transform(db.Trans(shift))
+        place = near[0]
+        inst.trans = db.Trans(inst.trans.rot, inst.trans.is_mirror(), place[0] - outline.left, place[1] - outline.bottom)
 
     result = db.Layout()
     result.dbu = layout.dbu
