@@ -67,7 +67,8 @@ set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
 # CLK_REG AND CLK_CORE
 # No scan chain mixes the two clocks, so in shift every path between them ends on a functional D pin that the
-# scan enable keeps from capturing. Hold is dropped on those paths alone, and setup keeps its period.
-set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+# scan enable keeps from capturing. Hold is dropped on those register paths alone, and setup keeps its period.
+# The ports keep their hold checks, since chain 3's scan ports are timed against clk_core here.
+set_false_path -hold -from [all_registers -clock clk_reg] -to [all_registers -clock clk_core]
 # As above, in the other direction.
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_false_path -hold -from [all_registers -clock clk_core] -to [all_registers -clock clk_reg]

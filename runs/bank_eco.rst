@@ -39,3 +39,60 @@ The stage reads the routed database and its extraction, takes the trunk rule off
 Hold got worse. The worst hold path at both corners is the input ``rd_data[41]`` to ``u_miss.fill_row1[41]``, whose clock branch was upsized. The repair ran without wire estimates for the changed nets (EST-0027), so it sized the hold fix on the old clock arrivals. The next round is a hold repair and a small reroute on the ECO's own extraction, and an antenna round after routing for the four nets left.
 
 Not run on ``7_eco``: ``signoff``, the strict antenna deck and a ``[frozen]`` comparison. The sign-off configuration still reads ``6_final``.
+
+ECO on the sign-off extraction
+------------------------------
+
+Run 16 rebuilt the bank of run 14 from the committed flow and ran ``signoff run`` on it. It ended SIGNOFF OPEN with 25 checks passed, DRC, LVS, antennas and routing among them, and four open::
+
+    OPEN  slack       fail setup/func/slow_1p08V_125C: -1.1621 ns, u_queue.hold[151]$_DFF_P_/Q to u_snoop.job_line[0][16]$_DFFE_PP_/D; 135 of 8207 endpoints miss
+    OPEN  slack       fail hold/func/fast_1p32V_m40C: -0.045813 ns, u_pipe.tag_word[33]$_DFFE_PP_/Q to u_tag.g_256.u_macro/A_DIN[33]; 6 of 8207 endpoints miss
+    OPEN  electrical  fail slew/func/slow_1p08V_125C: 546 pins over; worst _16347_/B 1.796 ns (at most 0.9)
+    OPEN  clocks      fail slew/func/typ_1p20V_25C: 342.7 ps (at most 150), u_queue.g_entry[0].stored[153]$_DFF_P_/CLK; 8 of 3983 pins over
+
+Sign-off reads setup 0.45 ns worse than the flow's own extraction of the same database (-0.71 ns), since it takes the vias' resistance from the kit's rules and spreads the capacitance by 12% at the slow and fast corners. The ECO stage therefore now reads the SPEF that ``signoff run --only parasitics`` writes for each corner of the database before it, and repairs at slow, typical and fast together (``make bank-eco``).
+
+Its first database (run 18) met setup with +0.11 ns at the flow's extraction, but hold fell to -0.26 ns and the clock slew rose from 0.37 to 0.55 ns. The worst hold path captures on a leaf of ``u_wbuf.output_clk`` that drives 0.29 pF, whose wires had been destroyed with those of every net beside a new hold cell and routed again. A second try, which kept the clock nets' wires, stopped with GRT-0183 in the antenna repair after the detailed route, on a signal net beside a trunk that still had its rule. The stage now writes the routed database before that repair and takes the trunk rule off around it.
+
+With clock wires kept (run 19), sign-off met setup at every corner but failed the layout::
+
+    FAIL  routing     fail opens: 214 of 19807 signal nets open: clk_core (clkbuf_0_clk_core/A on Metal1 at 866.960 209.583 um does not reach port clk_core), ...
+    FAIL  lvs         fail opens: 214 opens: clknet_leaf_27_clk_core_regs is in 2 pieces, ...
+    FAIL  drc         fail rule/M5.d: 343 of 'Min. Metal5 area (µm²) = 0.144' ...
+    OPEN  slack       fail hold/func/slow_1p08V_125C: -0.33965 ns, u_queue.g_entry[0].stored[40]$_DFF_P_/Q to u_wbuf.wb_data[31]$_DFF_P_/SCD; 38 of 8207 endpoints miss
+
+Run 22 rerouted the clock nets beside changed cells again, with the trunk rule off around the antenna repair. Sign-off (``--only parasitics,slack,electrical,clocks,routing,lvs,antenna``) still found 105 open clock nets, the trunk ``clk_core`` among them, 229 Metal4 and Metal5 minimum-area faults on clock nets, and hold at -0.28 ns. Both variants leave trunk nets open, while the routed bank they start from has none. The trunk rule, which the stage takes off for the incremental global route and gives back before the detailed route, is the part common to both, and is the first suspect. We have not found the cause.
+
+.. list-table:: Bank, sign-off figures unless named
+   :header-rows: 1
+
+   * - Figure
+     - Run 16 (``6_final``)
+     - Run 19 (``7_eco``, clock wires kept)
+     - Run 22 (``7_eco``, clock wires rerouted)
+   * - Setup WNS at slow
+     - -1.162 ns
+     - met
+     - met
+   * - Hold WNS at slow / fast
+     - +0.026 / -0.046 ns
+     - -0.340 / -0.184 ns
+     - -0.276 / -0.148 ns
+   * - Slew pins over at slow
+     - 546
+     - 63
+     - 68
+   * - Clock pins over 150 ps at typical
+     - 8
+     - 19
+     - 18
+   * - Open nets
+     - 0
+     - 214
+     - 105
+   * - Cell area
+     - 399,930 um2
+     - 404,317 um2 (flow)
+     - 404,317 um2 (flow)
+
+The signed bank stays ``6_final`` (``BANK_SIGNED`` in ``flow/flow.mk``), and the top's views and GDS come from it. Run 22's timing figures are unreliable where nets are open, since sign-off reads no parasitics for them.

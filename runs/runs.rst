@@ -166,3 +166,83 @@ Each row is one run of the flow that decided something, in order. Setup is at th
      - 0
      - 405,863
      - 
+   * - 16
+     - ``l2c_bank``
+     - run 14's flow rebuilt on a new machine, final, views, ``signoff run``: SIGNOFF OPEN
+     - -1.16
+     - -24.5
+     - +0.03 / -0.05
+     - 0
+     - 0
+     - 399,930
+     - Bank ECO stage
+   * - 17
+     - ``l2c``
+     - clock tree with leaf regrouping, global route, detailed route stopped after 5 iterations
+     - -1.97
+     - -17.2
+     - -0.18 / -0.22
+     - 4,543
+     - 5,140
+     - 612,218
+     - Top floorplan: the mode table's place
+   * - 18
+     - ``l2c_bank``
+     - ECO on the sign-off extraction of run 16, clock wires beside changed cells rerouted
+     - +0.11
+     - 0
+     - -0.26 / -0.25
+     - 0
+     - 0
+     - 404,317
+     - Bank ECO stage
+   * - 19
+     - ``l2c_bank``
+     - ECO with clock wires kept, ``signoff run``: SIGNOFF FAIL, 214 open clock nets
+     - met
+     - 0
+     - -0.34 / -0.18
+     - 0
+     - 0
+     - 404,317
+     - Bank ECO stage
+   * - 20
+     - ``l2c``
+     - trial floorplan to global route, mode table west of the stem's head
+     - +0.01
+     - 0
+     - +0.13 / +0.02
+     - 42
+     -
+     - 602,756
+     - Top floorplan: the mode table's place
+   * - 21
+     - ``l2c``
+     - detailed route with two antenna rounds, final, GDS, ``signoff run``: TOPVERDICT
+     - -0.71
+     - -4.8
+     - -0.03 / met
+     - 42
+     - 0
+     - 602,756
+     - First sign-off run of the top
+   * - 22
+     - ``l2c_bank``
+     - ECO with clock wires rerouted and the trunk rule off for antenna repair, sign-off layout and timing checks: 105 open clock nets
+     - met
+     - 0
+     - -0.28 / -0.15
+     - 0
+     - 0
+     - 404,317
+     - Bank ECO stage
+   * - 23
+     - ``l2c``
+     - global route with antenna repair, stopped with GRT-0232
+     -
+     -
+     -
+     - 42
+     -
+     -
+     - First sign-off run of the top

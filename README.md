@@ -10,7 +10,15 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 
 ## Status
 
-The design is **not signed off**. The RTL, its testbench and both protocol models pass, and both levels are placed on the designed floorplan at the real clock. The bank is routed to GDS, and its whole `signoff run` ends SIGNOFF OPEN: DRC, LVS, equivalence, gate-level simulation, crossings, grid and IR drop pass, and its setup and hold slack, slew, clock slew, antennas and record stand in the pending list ([runs/bank_first_signoff.rst](runs/bank_first_signoff.rst)). A scripted ECO stage on the routed bank (`make bank-eco`, run 10) brings setup to -0.047 ns and clock slew to 0.45 ns but leaves hold at -0.21 ns, and has not been signed off yet ([runs/bank_eco.rst](runs/bank_eco.rst)). The top has been through its clock tree (banks fed from the clock port by repeater chains) and global route, and its first detailed route had not finished when the last session ended, so it has no GDS and no whole run yet ([runs/top_first_pass.rst](runs/top_first_pass.rst)). The merged bank flow (runs 14 and 15) routes the bank with no router violation or antenna net at 53.3% utilization, but has had no `signoff run`. Every open item stands in [signoff/pending](signoff/pending), and the runs are in [runs/runs.rst](runs/runs.rst).
+The design is **not signed off**. Both levels go from RTL to GDS with `make`, and both have had a whole `signoff run`.
+
+- The bank (`l2c_bank`, run 16) ends SIGNOFF OPEN. DRC, LVS, antennas, routing, equivalence, gate-level simulation, crossings, the grid and IR drop pass. Setup (-1.16 ns), hold (-0.046 ns at fast), slew, clock-pin slew at typical and the record are open ([runs/bank_eco.rst](runs/bank_eco.rst)). The ECO stage closes setup on the sign-off extraction, but its database leaves clock nets open, so the signed bank stays `6_final`.
+- The top (`l2c`, run 21) is routed with no router violation on the bank views of run 16, after the mode table moved west of the stem's head ([runs/top_floorplan.rst](runs/top_floorplan.rst)). Its whole run is described in [runs/top_signoff.rst](runs/top_signoff.rst).
+- The RTL is frozen at commit f6ac244 (below).
+
+Every open item stands in [signoff/pending](signoff/pending), and the runs are in [runs/runs.rst](runs/runs.rst).
+
+RTL freeze: the first full pass called for no RTL change. Its misses are in layout, clock tree and constraints, and none traces to the RTL. The RTL is frozen as of commit f6ac244, the last commit that touched `rtl/`. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets
 
@@ -22,24 +30,24 @@ Each figure names where it comes from: a bench run of `signoff run signoff/l2c.t
 | Flush of a fully dirty coherent cache | at most 4,600 cycles | 4,134 cycles | bench `test=flush` |
 | Hit latency, request pin to first beat | at most 11 cycles | 7 cycles, read hit that snoops included | bench `test=latency` |
 | Core ports ready after `rst_core_n` | at most 520 edges | 516 edges | `make reset-x` |
-| Setup, slow 1.08 V 125 C, aged, 5% OCV | slack at least 0 | bank -0.875 ns routed (open); top +0.51 ns after the tree on interim bank views | run 9 (`signoff run`), run 7 |
-| Hold, slow and fast | slack at least 0 | bank -0.040 / -0.048 ns routed (open) | run 9 |
-| Insertion delay in a bank | at most 2.7 ns | 2.68 ns routed | `make insertion-delay`, run 9 |
-| Insertion delay from the top pin | at most 5.0 ns | about 3.3 ns estimated on interim views (open) | run 7 |
-| Clock transition | at most 0.45 ns | bank 0.68 ns routed (open); top 0.76 ns after the tree (open) | run 9, run 7 |
-| Signal transition | at most 0.9 ns | bank 554 pins over, worst 1.96 ns (open) | run 9 |
-| Clock trunks on Metal4 and Metal5 at double width and spacing | no segment outside the rule | bank 1,788 segments on Metal2 and Metal3 (open); top not routed | `make trunk-rule` |
-| Bank outline and utilization | 2:1, 52% | 1,657.92 x 832.44 um, 54.2% routed (open) | run 9, `make utilization` |
-| DRC, LVS | clean | bank: no DRC marker, LVS clean; top not run | run 9 |
-| Antennas | clean | bank: 20 nets over (open) | run 9 |
-| Top outline | 3:2, banks 2x2 around a spine | 4,008.96 x 2,672.46 um | run 7 |
+| Setup, slow 1.08 V 125 C, aged, 5% OCV | slack at least 0 | bank -1.162 ns (open); top -0.705 ns on the bank views (open); flat -1.366 ns (open) | run 16, run 21 (`signoff run`), `make flat-timing` |
+| Hold, slow and fast | slack at least 0 | bank +0.026 / -0.046 ns (open); top -0.029 ns at slow (open); flat -0.007 / -0.059 ns (open) | run 16, run 21, `make flat-timing` |
+| Insertion delay in a bank | at most 2.7 ns | 1.61 to 2.49 ns | `make insertion-delay`, run 16 |
+| Insertion delay from the top pin | at most 5.0 ns | 0.90 to 3.60 ns, read flat | `make insertion-delay`, run 21 |
+| Clock transition | at most 0.45 ns | bank 0.469 ns, top flat 0.519 ns, both on one bank leaf (open); 8 bank clock pins over sign-off's 150 ps at typical (open) | `make insertion-delay`, run 16 |
+| Signal transition | at most 0.9 ns | bank 546 pins over, worst 1.80 ns; top 769 pins over, worst 4.21 ns (open) | run 16, run 21 |
+| Clock trunks on Metal4 and Metal5 at double width and spacing | no segment outside the rule | bank 1,595 and top 857 segments outside Metal4 and Metal5 (open) | `make trunk-rule` |
+| Bank outline and utilization | 2:1, 52% | 1,657.92 x 832.44 um, 53.4% routed | run 16, `make utilization` |
+| DRC, LVS | clean | bank: no DRC marker, LVS clean; top: TOPDRC | run 16, run 21 |
+| Antennas | clean | bank clean; top 7 nets over, worst ratio 444 (open) | run 16, run 21 |
+| Top outline | 3:2, banks 2x2 around a spine | 4,020.48 x 2,680.02 um | run 21 |
 | Plain channel between banks | at most 40 um | 40 um | `flow/l2c/floorplan.tcl` |
 | Pin sides | cores 0 and 1 west, 2 and 3 east, the rest south | placed so; checked by script for the bank only | `make check-floorplan` |
-| Static IR drop | 3% per rail, 1.5% a level | bank 0.048% at 13.8 mW on the workload; top not run | run 9 |
-| Scan | full scan, 20 chains, shift at 25 MHz | 20 chains, 20,203 flops, each shifted through, on the bank's final and the top's placed netlist | `make scan-shift` |
+| Static IR drop | 3% per rail, 1.5% a level | bank 0.073% at 13.6 mW on the workload; top TOPIR | run 16, run 21 |
+| Scan | full scan, 20 chains, shift at 25 MHz | 20 chains, 20,203 flops, each shifted through, on both levels' final netlists | `make scan-shift` |
 | Cells | bank 15,000, top 14,000, 74,000 placed | bank 12,763 and top 18,225 at synthesis, 69,277 in all | run 2 |
 | SRAM macros | 13 | 13 | |
-| Coverage | 90% of lines and branches | 98.7% and 97.0% | `signoff run --only coverage` |
+| Coverage | 90% of lines and branches | top 98.7% and 97.0%, bank 97.6% and 94.4% | run 21, run 16 |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | `signoff run --only mutants`, [runs/mutants.rst](runs/mutants.rst) |
 
 Known weaknesses, besides the open rows above:
