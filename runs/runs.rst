@@ -218,7 +218,7 @@ Each row is one run of the flow that decided something, in order. Setup is at th
      - Top floorplan: the mode table's place
    * - 21
      - ``l2c``
-     - detailed route with two antenna rounds, final, GDS, ``signoff run``: TOPVERDICT
+     - detailed route with two antenna rounds, final, GDS, ``signoff run``, DRC unfinished at landing
      - -0.71
      - -4.8
      - -0.03 / met

@@ -35,7 +35,42 @@ A first reading of the run found 170 hold misses in shift mode, down to -1.25 ns
 Results
 -------
 
-RESULTS_TABLE
+The whole run (``build/signoff/l2c``) read the first shift constraints. A second run of ``sdc``, ``constrained``, ``exceptions``, ``slack`` and ``clocks`` read the corrected ones, and all but ``slack`` passed. From the whole run::
+
+    PASS  structure    7 of 7 items passed
+    PASS  crossings    7 of 7 items passed
+    FAIL  antenna      fail nets: 7 nets break an antenna rule: net678 on Metal2 at place38562/A (ratio 444.54, at most 200.00), ...
+    FAIL  electrical   fail slew/func/slow_1p08V_125C: 769 pins over; worst mem_araddr[4] 4.211 ns (at most 0.9)
+    FAIL  slack        fail setup/func/slow_1p08V_125C: -0.7054 ns, u_bank0/rsp_core[0] to u_bank1/rsp_credit[2]; 42 of 10159 endpoints miss
+    PASS  routing      6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    ERROR lvs          error inside/l2c_bank: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+.. list-table:: Top, sign-off figures at slow unless named
+   :header-rows: 1
+
+   * - Check
+     - Run 21
+   * - Setup WNS / TNS
+     - -0.705 / -4.77 ns, 42 endpoints
+   * - Hold WNS, slow / fast
+     - -0.029 ns / met
+   * - Slew pins over 0.9 ns
+     - 769
+   * - Clocks (latency, skew, clock-pin slew)
+     - pass
+   * - Antenna nets
+     - 7
+   * - Routing, grid, IR drop, power
+     - pass
+   * - Equivalence, RTL, gate-level simulation, bench, coverage, mutants
+     - pass
+   * - LVS
+     - 11 of 12 items pass, error on the bank's inside
+   * - DRC
+     - no verdict, the deck still running after 75 minutes
+   * - Cell area, flow
+     - 602,756 um2
 
 What failed or was left
 -----------------------
@@ -44,4 +79,5 @@ What failed or was left
 - 769 pins exceed the 0.9 ns slew limit at slow. The worst are constant AXI outputs such as ``mem_araddr[4]`` at 4.2 ns, driven by a tie cell over a long wire to the south edge.
 - 7 nets break the antenna ratio after the two antenna rounds, worst 444 on Metal2.
 - LVS ends in an error on the bank's inside, since the bank has no SIGNOFF PASS to show that it is clean. The rest of LVS passes.
+- DRC had not finished when these records were written, so the whole run has no verdict, and the figures above come from its finished checks.
 - Not run on this top: an ECO stage, the strict antenna deck of the kit, and a ``[frozen]`` comparison.

@@ -13,7 +13,7 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 The design is **not signed off**. Both levels go from RTL to GDS with `make`, and both have had a whole `signoff run`.
 
 - The bank (`l2c_bank`, run 16) ends SIGNOFF OPEN. DRC, LVS, antennas, routing, equivalence, gate-level simulation, crossings, the grid and IR drop pass. Setup (-1.16 ns), hold (-0.046 ns at fast), slew, clock-pin slew at typical and the record are open ([runs/bank_eco.rst](runs/bank_eco.rst)). The ECO stage closes setup on the sign-off extraction, but its database leaves clock nets open, so the signed bank stays `6_final`.
-- The top (`l2c`, run 21) is routed with no router violation on the bank views of run 16, after the mode table moved west of the stem's head ([runs/top_floorplan.rst](runs/top_floorplan.rst)). Its whole run is described in [runs/top_signoff.rst](runs/top_signoff.rst).
+- The top (`l2c`, run 21) is routed with no router violation on the bank views of run 16, after the mode table moved west of the stem's head ([runs/top_floorplan.rst](runs/top_floorplan.rst)). In its whole run, structure, crossings, equivalence, gate-level simulation, clocks, routing, the grid and IR drop pass. Setup (-0.705 ns between the northern banks), hold (-0.029 ns), slew (769 pins), 7 antenna nets, LVS inside the unsigned bank, levels and the record are open, and the kit's DRC deck on the whole top had not finished after 75 minutes when these records were written ([runs/top_signoff.rst](runs/top_signoff.rst)).
 - The RTL is frozen at commit f6ac244 (below).
 
 Every open item stands in [signoff/pending](signoff/pending), and the runs are in [runs/runs.rst](runs/runs.rst).
@@ -38,12 +38,12 @@ Each figure names where it comes from: a bench run of `signoff run signoff/l2c.t
 | Signal transition | at most 0.9 ns | bank 546 pins over, worst 1.80 ns; top 769 pins over, worst 4.21 ns (open) | run 16, run 21 |
 | Clock trunks on Metal4 and Metal5 at double width and spacing | no segment outside the rule | bank 1,595 and top 857 segments outside Metal4 and Metal5 (open) | `make trunk-rule` |
 | Bank outline and utilization | 2:1, 52% | 1,657.92 x 832.44 um, 53.4% routed | run 16, `make utilization` |
-| DRC, LVS | clean | bank: no DRC marker, LVS clean; top: TOPDRC | run 16, run 21 |
+| DRC, LVS | clean | bank: no DRC marker, LVS clean; top: LVS passes outside the banks, with an error on the unsigned bank's inside; DRC had no verdict yet (open) | run 16, run 21 |
 | Antennas | clean | bank clean; top 7 nets over, worst ratio 444 (open) | run 16, run 21 |
 | Top outline | 3:2, banks 2x2 around a spine | 4,020.48 x 2,680.02 um | run 21 |
 | Plain channel between banks | at most 40 um | 40 um | `flow/l2c/floorplan.tcl` |
 | Pin sides | cores 0 and 1 west, 2 and 3 east, the rest south | placed so; checked by script for the bank only | `make check-floorplan` |
-| Static IR drop | 3% per rail, 1.5% a level | bank 0.073% at 13.6 mW on the workload; top TOPIR | run 16, run 21 |
+| Static IR drop | 3% per rail, 1.5% a level | bank 0.073% at 13.6 mW on the workload; top 0.03%, an estimate, since the banks' power comes from their Liberty views | run 16, run 21 |
 | Scan | full scan, 20 chains, shift at 25 MHz | 20 chains, 20,203 flops, each shifted through, on both levels' final netlists | `make scan-shift` |
 | Cells | bank 15,000, top 14,000, 74,000 placed | bank 12,763 and top 18,225 at synthesis, 69,277 in all | run 2 |
 | SRAM macros | 13 | 13 | |
