@@ -60,8 +60,11 @@ set block_clock_buffer sg13g2_buf_16
 set block_clock_step 700
 
 # TIMING REPAIR
-set setup_margin 0.0
-set hold_margin 0.04
+# Sign-off spreads the extracted capacitance by 12% at the slow and fast corners, which the flow's own
+# extraction leaves out, so repair at global route keeps margins for it.
+set setup_margin 0.2
+set hold_margin 0.08
+set route_design_margin 15
 set max_utilization 95
 set hold_buffer_percent 40
 

@@ -50,8 +50,11 @@ set macro_clock_buffer sg13g2_buf_4
 set macro_clock_levels 3
 
 # TIMING REPAIR
-set setup_margin 0.0
-set hold_margin 0.03
+# Sign-off spreads the extracted capacitance by 12% at the slow and fast corners, which the flow's own
+# extraction leaves out, so repair at global route keeps margins for it.
+set setup_margin 0.2
+set hold_margin 0.06
+set route_design_margin 15
 # Hold is repaired from global route on, since the routed trunks move the gated trees' arrivals by up to 0.25 ns
 # from the placement estimate and the hold cells that the tree stage adds are then partly in the wrong places.
 set cts_hold_repair 0

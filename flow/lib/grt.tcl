@@ -28,7 +28,7 @@ if {[info exists antenna_block_inputs] && $antenna_block_inputs} {
 # A block whose incremental routes are too slow for repair rounds is repaired once on placement parasitics.
 if {$repair_before_route} {
   estimate_parasitics -placement
-  repair_design
+  repair_design -slew_margin $route_design_margin -cap_margin $route_design_margin
   repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -max_utilization $max_utilization
   remove_rebuffer_chains
   repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization -max_buffer_percent $hold_buffer_percent
@@ -55,8 +55,8 @@ if {$antenna_iterations} {
 # followed by legalization and an incremental route of the moved cells. The router writes its congestion
 # report only when tiles overflow, so the last route's report replaces any older one.
 proc repair_round {} {
-  global setup_margin hold_margin max_utilization hold_buffer_percent congestion route_options
-  repair_design
+  global setup_margin hold_margin max_utilization hold_buffer_percent congestion route_options route_design_margin
+  repair_design -slew_margin $route_design_margin -cap_margin $route_design_margin
   repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -max_utilization $max_utilization
   remove_rebuffer_chains
   repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization -max_buffer_percent $hold_buffer_percent

@@ -58,7 +58,46 @@ proc share_tie_cells {cell port fanout} {
   }
   return $copies
 }
+
+# Each constant output port gets a tie cell of its own at its pin, since one cell driving ports along a whole
+# edge broke the slew limit by several nanoseconds. A port that gives the shared net its name keeps the net, and
+# the cell's other loads move to a new one.
+proc tie_ports {cell port} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set core [$block getCoreArea]
+  set copies 0
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $master} continue
+    set net [[$inst findITerm $port] getNet]
+    if {$net eq "NULL"} continue
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq [$net getName]} {
+        set inner [odb::dbNet_create $block "${cell}_inner_$copies"]
+        foreach iterm [$net getITerms] {
+          $iterm disconnect
+          $iterm connect $inner
+        }
+        set target $net
+      } else {
+        set target [odb::dbNet_create $block "${cell}_port_${copies}_net"]
+        $bterm disconnect
+        $bterm connect $target
+      }
+      set driver [odb::dbInst_create $block $master "${cell}_port_$copies"]
+      [$driver findITerm $port] connect $target
+      set box [$bterm getBBox]
+      set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+      $driver setLocation $x $y
+      $driver setPlacementStatus PLACED
+      incr copies
+    }
+  }
+  return $copies
+}
 foreach tie [list $kit_tie_high $kit_tie_low] {
+  puts "tie cells: [tie_ports {*}$tie] at ports for [lindex $tie 0]"
   puts "tie cells: [share_tie_cells {*}$tie 8] copies of [lindex $tie 0]"
 }
 global_connect
