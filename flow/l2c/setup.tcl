@@ -84,4 +84,4 @@ set antenna_iterations 0
 # The banks' abstracts carry no antenna values, so their pins get diodes before global routing.
 set antenna_block_inputs 1
 # Rounds of antenna repair and rerouting after the detailed route.
-set route_antenna_rounds 2
+set route_antenna_rounds 3

@@ -28,7 +28,9 @@ if {[info exists antenna_block_inputs] && $antenna_block_inputs} {
 # A block whose incremental routes are too slow for repair rounds is repaired once on placement parasitics.
 if {$repair_before_route} {
   estimate_parasitics -placement
+  unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_design -slew_margin $route_design_margin -cap_margin $route_design_margin
+  read_sdc constraints/$block.func.sdc
   repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -max_utilization $max_utilization
   remove_rebuffer_chains
   repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization -max_buffer_percent $hold_buffer_percent
@@ -54,16 +56,32 @@ if {$antenna_iterations} {
 # Each repair changes wires that the next one times, so design and timing are repaired in rounds, each
 # followed by legalization and an incremental route of the moved cells. The router writes its congestion
 # report only when tiles overflow, so the last route's report replaces any older one.
-proc repair_round {} {
-  global setup_margin hold_margin max_utilization hold_buffer_percent congestion route_options route_design_margin
-  repair_design -slew_margin $route_design_margin -cap_margin $route_design_margin
-  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -max_utilization $max_utilization
-  remove_rebuffer_chains
-  repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization -max_buffer_percent $hold_buffer_percent
+proc reroute_repairs {} {
+  global congestion route_options
   global_route -start_incremental
   detailed_placement
   file delete $congestion
   global_route -end_incremental -congestion_report_file $congestion {*}$route_options
+}
+
+# Hold is timed with the clock nets' wire values, since with the signal values the estimated clock arrivals
+# spread 0.26 ns wider than extracted and the repair added twice the hold cells. The data wires on Metal4 and
+# Metal5 then time a little fast, which errs to more hold delay.
+proc repair_round {} {
+  global setup_margin hold_margin max_utilization hold_buffer_percent route_design_margin
+  # The scan controls are constant in the functional constraints, and design repair would pass their trees
+  # by, so their case analysis is dropped for it and the constraints are read again after.
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design -slew_margin $route_design_margin -cap_margin $route_design_margin
+  read_sdc constraints/$::block.func.sdc
+  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -max_utilization $max_utilization
+  remove_rebuffer_chains
+  reroute_repairs
+  upper_layer_rc clock
+  estimate_parasitics -global_routing
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization -max_buffer_percent $hold_buffer_percent
+  reroute_repairs
+  upper_layer_rc signal
   estimate_parasitics -global_routing
 }
 estimate_parasitics -global_routing

@@ -13,8 +13,9 @@ source flow/$block/pins.tcl
 scan_stitch $scan_chains $out/reports/scan_chains.txt
 
 # TIE CELLS
-# Synthesis leaves one tie cell of each kind. Its loads are cut into groups of 8 by place, and each group gets
-# a copy of the cell at its centre.
+# Synthesis leaves one tie cell of each kind. Its loads are grouped by 40 um tiles, at most 8 to a group, and
+# each group gets a copy of the cell at its centre. The repairs leave constant nets alone, so a group that
+# spans the block would keep its slew.
 proc share_tie_cells {cell port fanout} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
@@ -23,32 +24,36 @@ proc share_tie_cells {cell port fanout} {
     if {[$inst getMaster] ne $master} continue
     set net [[$inst findITerm $port] getNet]
     if {$net eq "NULL"} continue
-    set loads {}
+    set tiles {}
     foreach iterm [$net getITerms] {
       if {[$iterm getInst] eq $inst} continue
       lassign [[$iterm getInst] getLocation] x y
-      lappend loads [list $iterm [expr {$y / 40000}] $x]
+      dict lappend tiles "[expr {$y / 40000}] [expr {$x / 40000}]" $iterm
     }
-    set loads [lsort -integer -index 1 [lsort -integer -index 2 $loads]]
-    for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
-      set group [lrange $loads $first [expr {$first + $fanout - 1}]]
-      if {$first == 0} {
+    set groups {}
+    dict for {tile members} $tiles {
+      for {set first 0} {$first < [llength $members]} {incr first $fanout} {
+        lappend groups [lrange $members $first [expr {$first + $fanout - 1}]]
+      }
+    }
+    foreach group $groups {
+      if {$group eq [lindex $groups 0]} {
         set driver $inst
+        set shared $net
       } else {
         set driver [odb::dbInst_create $block $master "${cell}_share_$copies"]
         set shared [odb::dbNet_create $block "${cell}_share_${copies}_net"]
         [$driver findITerm $port] connect $shared
-        foreach load $group {
-          set iterm [lindex $load 0]
-          $iterm disconnect
-          $iterm connect $shared
-        }
         incr copies
       }
       set sum_x 0
       set sum_y 0
-      foreach load $group {
-        lassign [[[lindex $load 0] getInst] getLocation] x y
+      foreach iterm $group {
+        if {$shared ne $net} {
+          $iterm disconnect
+          $iterm connect $shared
+        }
+        lassign [[$iterm getInst] getLocation] x y
         incr sum_x $x
         incr sum_y $y
       }
