@@ -246,3 +246,43 @@ Each row is one run of the flow that decided something, in order. Setup is at th
      -
      -
      - First sign-off run of the top
+   * - 24
+     - ``l2c_bank``
+     - whole chain with the fitted wire estimates and margins at global route, ``signoff run``
+     - met
+     - 0
+     - -0.118 / met
+     - 0
+     - 0
+     - 434,338
+     - Wire estimates and the last slews
+   * - 25
+     - ``l2c_bank``
+     - as run 24 with hold timed on the clock values, global route (stopped in detailed route)
+     - -0.16
+     - -0.38
+     - -0.03 / -0.01
+     - 0
+     -
+     - 420,055
+     - Wire estimates and the last slews
+   * - 26
+     - ``l2c_bank``
+     - as run 25 with tie cells by tile and the scan enable repaired, whole chain, ``signoff run``
+     - met
+     - 0
+     - met / met
+     - 0
+     - 0
+     - 426,814
+     - Wire estimates and the last slews
+   * - 27
+     - ``l2c``
+     - trial on the views of run 24, detailed route (stopped in the antenna rounds, 887 nets)
+     - +0.03
+     - 0
+     - +0.06 / -0.02
+     - 75 tiles
+     - 0
+     - 624,487
+     - Wire estimates and the last slews
