@@ -109,14 +109,14 @@ bank-final: $(BANK)/6_final.gds
 
 # ECO
 # A round on the routed bank repairs on the sign-off extraction of the database before it. Its database is not
-# the signed one yet, since it left clock nets open (runs/bank_eco.rst).
+# the signed one, since the detailed router leaves clock nets open in it (runs/bank_eco.rst).
 BANK_SIGNED := 6_final
 BANK_ECO_FILES = $(foreach ext,odb def v spef gds,$(BANK)/$(1).$(ext))
 
 define bank_eco_round
 $(BANK)/stamps/$(2): $(BANK)/$(1).odb FORCE
-	@$$(STAMP) $$@ $(BANK)/$(1).odb $(BANK)/$(1).gds flow/l2c_bank/eco.tcl flow/lib/eco.tcl flow/lib/clock.tcl \
-		flow/lib/guides.tcl scripts/stream_gds.py signoff/l2c_bank.toml $$(BANK_SETTINGS) $$(FLOW_COMMON)
+	@$$(STAMP) $$@ $(BANK)/$(1).odb $(BANK)/$(1).gds flow/l2c_bank/eco.tcl flow/lib/eco.tcl \
+		scripts/stream_gds.py signoff/l2c_bank.toml $$(BANK_SETTINGS) $$(FLOW_COMMON)
 
 $(call BANK_ECO_FILES,$(2)) &: $(BANK)/stamps/$(2)
 	$$(call run_stage,signoff run signoff/l2c_bank.toml --only parasitics -D stage=$(1) -j 4 --out $(BANK)/parasitics_$(1),$(BANK)/parasitics_$(1))

@@ -1,7 +1,5 @@
 source flow/lib/common.tcl
-source flow/lib/clock.tcl
 source flow/lib/eco.tcl
-source flow/lib/guides.tcl
 set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
 
@@ -19,29 +17,27 @@ foreach {layers adjustment} $route_adjustments {
 report_stage ${to}_before
 
 # ECO START
+# The trunk rule stays on and no clock net's wires are destroyed. The detailed router still leaves clock nets
+# open and short of minimum area where it repairs around the changed cells (run 28), so this database is not
+# the signed one.
 remove_fillers
 set signatures [net_signatures]
 set masters [cell_masters]
 set places [cell_places]
-set trunks [trunk_rule_off]
 global_route -start_incremental
 
-# CLOCK DRIVERS
-# The same bound as at the tree stage, which keeps the clock pins within 150 ps at the typical corner.
-set drivers [slow_clock_drivers $clock_driver_slew]
-foreach {inst master} $drivers {
-  puts "ECO clock driver [$inst getName] [[$inst getMaster] getName] to $master"
-  $inst swapMaster [[ord::get_db] findMaster $master]
-}
-
 # REPAIR
-# New nets have only placement estimates here, so slew and setup keep a margin for their routes.
+# Slew and capacitance first. Setup and hold are repaired only where sign-off's extraction shows a miss.
 set eco_slew_margin 10
-set eco_setup_margin 0.10
-set eco_hold_margin 0.03
+set eco_setup_margin 0.05
+set eco_hold_margin 0.02
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -max_utilization $max_utilization
-repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization -max_buffer_percent $hold_buffer_percent
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -max_utilization $max_utilization
+}
+if {[sta::worst_slack -min] < 0} {
+  repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization -max_buffer_percent $hold_buffer_percent
+}
 
 # LEGALIZATION
 legalize_changed $masters
@@ -49,46 +45,13 @@ legalize_changed $masters
 # INCREMENTAL ROUTE
 puts "ECO changed nets: [destroy_changed_wires $signatures]"
 global_route -end_incremental
-
-# ANTENNAS
-repair_antennas $kit_antenna_cell -iterations 1 -ratio_margin 30
-global_connect
-puts "ECO changed cells and nets near them: [destroy_neighbour_wires $places 4.0]"
-
-# TRUNK RULE
-foreach name $trunks {
-  assign_ndr -ndr clock_trunk -net $name
-}
-set rerouted_trunks {}
-foreach name [trunk_nets] {
-  if {[[[ord::get_db_block] findNet $name] getWire] eq "NULL"} {
-    lappend rerouted_trunks $name
-  }
-}
-lassign [lift_trunk_guides $rerouted_trunks] lifted_nets lifted_guides kept_nets
-puts "trunk guides lifted to the clock layers: $lifted_guides on $lifted_nets nets, $kept_nets nets kept"
+puts "ECO changed cells and signal nets near them: [destroy_neighbour_wires $places 4.0]"
 
 # DETAILED ROUTE
 set violations $out/reports/$to.drc.rpt
 detailed_route -output_drc $violations -verbose 1
 set router_violations [drt::detailed_route_num_drvs]
-write_db $out/${to}_routed.odb
-
-# ANTENNAS AFTER ROUTING
-# The trunk rule comes off for each repair, whose incremental route crashed on a signal net beside a trunk
-# that kept it (GRT-0183).
 set antenna_nets [check_antennas]
-for {set round 0} {$round < $route_antenna_rounds && $antenna_nets > 0} {incr round} {
-  set kept_trunks [trunk_rule_off]
-  repair_antennas $kit_antenna_cell -iterations 1 -ratio_margin 10
-  foreach name $kept_trunks {
-    assign_ndr -ndr clock_trunk -net $name
-  }
-  global_connect
-  detailed_route -output_drc $violations -verbose 1
-  set router_violations [drt::detailed_route_num_drvs]
-  set antenna_nets [check_antennas]
-}
 check_antennas -report_file $out/reports/$to.antenna.rpt
 
 # FILL

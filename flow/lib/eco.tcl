@@ -28,19 +28,6 @@ proc cell_places {} {
   return $places
 }
 
-# The trunk rule comes off for every global route, since the incremental router crashes on a trunk net that
-# keeps it (GRT-0183). The names are kept to give the rule back before the detailed route.
-proc trunk_rule_off {} {
-  set names {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      lappend names [$net getName]
-      $net setNonDefaultRule NULL
-    }
-  }
-  return $names
-}
-
 # Cells that kept their master are locked, so that the placer moves only new and resized cells.
 proc legalize_changed {masters} {
   set locked {}
@@ -107,7 +94,7 @@ proc destroy_neighbour_wires {places halo} {
           if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} continue
           foreach iterm [$other getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
               dict set nets [$net getName] $net
             }
           }
