@@ -96,3 +96,15 @@ Run 22 rerouted the clock nets beside changed cells again, with the trunk rule o
      - 404,317 um2 (flow)
 
 The signed bank stays ``6_final`` (``BANK_SIGNED`` in ``flow/flow.mk``), and the top's views and GDS come from it. Run 22's timing figures are unreliable where nets are open, since sign-off reads no parasitics for them.
+
+ECO of run 26
+-------------
+
+Run 26 left 14 slew pins, one SRAM output over its capacitance limit, and nothing else open in timing. The stage was cut down to those misses (run 28). It keeps the trunk rule on throughout, repairs design and only then timing where sign-off's extraction shows a miss, and destroys no clock net's wires. It changed 12 cells and 33 nets and routed with no router violation, but sign-off (``--only routing,lvs,antenna,electrical,slack`` on ``7_eco``) found::
+
+    FAIL  routing      fail opens: 205 of 21212 signal nets open: clk_core (port clk_core on Metal4 at 828.960 1.000 um does not reach clkbuf_0_clk_core/A), ...
+    FAIL  routing      fail rules/Min_Area/Metal5: 318 in build/signoff/eco27/routing/violations.txt: clknet_0_clk_core_regs at 1102.080 222.180 um, ...
+    FAIL  antenna      fail nets: 16 nets break an antenna rule: clknet_3_6_0_u_wbuf.output_clk on Metal5 at clkbuf_5_26_0_u_wbuf.output_clk/A (ratio 204.52, at most 200.00), ...
+    OPEN  slack        fail hold/func/slow_1p08V_125C: -0.0646 ns, u_wbuf.g_entry[0].row0[39]$_DFF_P_/Q to u_queue.hold[45]$_DFF_P_/SCD
+
+So the trunk rule's removal was not the cause. The detailed router, run again on a database whose clock nets are already routed with their rule, leaves those clock wires open and short of minimum area where it repairs, whether or not the stage touched them. The next try is the one that holds the routed clock nets as special nets while the changed nets are routed. It was not written. The signed bank stays ``6_final`` of run 26.

@@ -286,3 +286,13 @@ Each row is one run of the flow that decided something, in order. Setup is at th
      - 0
      - 624,487
      - Wire estimates and the last slews
+   * - 28
+     - ``l2c_bank``
+     - ECO of run 26 with the trunk rule kept, sign-off layout and timing checks: 205 open clock nets, 16 clock nets over the antenna ratio
+     - met
+     - 0
+     - -0.065 / -0.004
+     - 0
+     - 0
+     -
+     - Bank ECO stage

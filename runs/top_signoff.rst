@@ -81,3 +81,16 @@ What failed or was left
 - LVS ends in an error on the bank's inside, since the bank has no SIGNOFF PASS to show that it is clean. The rest of LVS passes.
 - DRC had not finished when these records were written, so the whole run has no verdict, and the figures above come from its finished checks.
 - Not run on this top: an ECO stage, the strict antenna deck of the kit, and a ``[frozen]`` comparison.
+
+DRC of run 21
+-------------
+
+A run of the DRC group alone on run 21's GDS (``signoff run signoff/l2c.toml --only drc -j 6``) found no DRC marker. It failed only on the pending row that said DRC had no verdict::
+
+    FAIL  drc          3 of 4 items passed, 3841 s
+            fail pending/*: nothing fails under the pending row l2c:drc: remove the row
+            note: black boxes, not checked inside: l2c_bank (passed in /var/cache/l2c/build/signoff/l2c_bank/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The banks are read as black boxes, whose own runs check them, and the deck took 64 minutes at six cores.

@@ -52,3 +52,65 @@ Fix
 - Hold at global route is timed with the clock values. With the signal values the estimated clock arrivals spread 0.26 ns wider than extracted, and the repair added 2,663 hold cells.
 - Each constant output port gets a tie cell at its pin. Tie cells that hold unused resets high serve loads within one 40 um tile only, since the repairs leave constant nets alone and one such net spanned 800 um of the bank at 1.23 ns of slew.
 - Design repair at global route frees the scan controls from their case analysis, as placement does, so that the scan enable's tree is repaired too.
+
+Runs
+----
+
+Run 24 took the bank through the whole chain with the fitted values and the margins. Its whole sign-off run met setup at every corner and the clock checks, and left hold at -0.118 ns on two endpoints at slow and 32 slew pins. The hold repair at global route had added 2,663 hold cells on estimated clock arrivals that spread 1.24 ns, against 0.97 ns once extracted. Run 25 timed hold on the clock values (1,801 hold cells at global route) and was stopped in detailed routing to free the cores for run 26, which added the tie and scan enable fixes and ran the whole chain and sign-off again. From ``build/signoff/l2c_bank``::
+
+    OPEN  electrical   fail slew/func/slow_1p08V_125C: 14 pins over; worst place7659/A 0.9577 ns (at most 0.9)
+    OPEN  electrical   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_tag.g_256.u_macro/A_DOUT[48] 65.7 fF (at most 64)
+    FAIL  slack        fail pending/*: nothing fails under the pending row l2c_bank:slack: remove the row
+    FAIL  clocks       fail pending/*: nothing fails under the pending row l2c_bank:clocks: remove the row
+
+The FAIL lines are the pending rows that the run read, which are now removed. DRC, LVS, antennas, routing, equivalence, gate-level simulation, mutants and IR drop passed as before.
+
+.. list-table:: Bank, sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - Run 16
+     - Run 24
+     - Run 26
+   * - Setup WNS at slow
+     - -1.162 ns
+     - +0.256 ns
+     - +0.290 ns
+   * - Hold WNS, worst corner
+     - -0.046 ns
+     - -0.118 ns
+     - +0.042 ns
+   * - Slew pins over 0.9 ns at slow
+     - 546
+     - 32
+     - 14
+   * - Clock pins over 150 ps at typical
+     - 8
+     - 0
+     - 0
+   * - Clock skew
+     -
+     - 0.879 ns
+     - 0.703 ns
+   * - Cell area
+     - 399,930 um2
+     - 435,046 um2
+     - 427,489 um2
+   * - Utilization, routed (``make utilization``)
+     - 53.4%
+     - 57.9% (flow)
+     - 57.0%
+
+Own checks on run 26: insertion delay passes at 1.70 to 2.41 ns with a clock transition of 0.448 ns against 0.45, scan shift passes all four chains, and utilization fails at 57.0% against 52 +- 2%.
+
+Open
+----
+
+- Utilization. The core was sized for 17% of growth over synthesis, and repair on the fitted estimates took 12% at global route alone, most of it in 2,176 hold cells. Holding 52% needs a larger outline, and the top's floorplan and routes with it. Neither was run.
+- The last 14 slew pins and the SRAM output are left to an ECO, which is not signed (below and in the bank ECO record).
+- The fit was made on one route of each level. We did not check that the values hold for other floorplans.
+
+Top
+---
+
+Run 27 was a trial of the top on run 24's views. It reached global route with +0.03 ns of setup and -0.02 ns of hold at fast, and routed to no violation with 887 nets over the antenna ratio. It was stopped in its antenna rounds once run 26's views existed. The top now has three antenna rounds after the detailed route.

@@ -12,7 +12,7 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 
 The design is **not signed off**. Both levels go from RTL to GDS with `make`, and both have had a whole `signoff run`.
 
-- The bank (`l2c_bank`, run 16) ends SIGNOFF OPEN. DRC, LVS, antennas, routing, equivalence, gate-level simulation, crossings, the grid and IR drop pass. Setup (-1.16 ns), hold (-0.046 ns at fast), slew, clock-pin slew at typical and the record are open ([runs/bank_eco.rst](runs/bank_eco.rst)). The ECO stage closes setup on the sign-off extraction, but its database leaves clock nets open, so the signed bank stays `6_final`.
+- The bank (`l2c_bank`, run 26) ends SIGNOFF OPEN on 14 slew pins (worst 0.958 ns), one SRAM output at 65.7 fF against 64 fF, and the record. Setup (+0.290 ns), hold (+0.042 ns), the clock checks, DRC, LVS, antennas, routing, equivalence, gate-level simulation, crossings, the grid and IR drop pass. The flow's wire estimates were fitted to the extraction to get there ([runs/wire_estimates.rst](runs/wire_estimates.rst)). The routed bank's utilization is 57.0% against 52%. An ECO stage for the last misses leaves clock nets open, so the signed bank is `6_final` ([runs/bank_eco.rst](runs/bank_eco.rst)).
 - The top (`l2c`, run 21) is routed with no router violation on the bank views of run 16, after the mode table moved west of the stem's head ([runs/top_floorplan.rst](runs/top_floorplan.rst)). In its whole run, structure, crossings, equivalence, gate-level simulation, clocks, routing, the grid and IR drop pass. Setup (-0.705 ns between the northern banks), hold (-0.029 ns), slew (769 pins), 7 antenna nets, LVS inside the unsigned bank, levels and the record are open, and the kit's DRC deck on the whole top had not finished after 75 minutes when these records were written ([runs/top_signoff.rst](runs/top_signoff.rst)).
 - The RTL is frozen at commit f6ac244 (below).
 
@@ -30,14 +30,14 @@ Each figure names where it comes from: a bench run of `signoff run signoff/l2c.t
 | Flush of a fully dirty coherent cache | at most 4,600 cycles | 4,134 cycles | bench `test=flush` |
 | Hit latency, request pin to first beat | at most 11 cycles | 7 cycles, read hit that snoops included | bench `test=latency` |
 | Core ports ready after `rst_core_n` | at most 520 edges | 516 edges | `make reset-x` |
-| Setup, slow 1.08 V 125 C, aged, 5% OCV | slack at least 0 | bank -1.162 ns (open); top -0.705 ns on the bank views (open); flat -1.366 ns (open) | run 16, run 21 (`signoff run`), `make flat-timing` |
-| Hold, slow and fast | slack at least 0 | bank +0.026 / -0.046 ns (open); top -0.029 ns at slow (open); flat -0.007 / -0.059 ns (open) | run 16, run 21, `make flat-timing` |
-| Insertion delay in a bank | at most 2.7 ns | 1.61 to 2.49 ns | `make insertion-delay`, run 16 |
+| Setup, slow 1.08 V 125 C, aged, 5% OCV | slack at least 0 | bank +0.290 ns; top -0.705 ns on the bank views (open); flat -1.366 ns (open) | run 16, run 21 (`signoff run`), `make flat-timing` |
+| Hold, slow and fast | slack at least 0 | bank +0.042 / +0.066 ns; top -0.029 ns at slow (open); flat -0.007 / -0.059 ns (open) | run 16, run 21, `make flat-timing` |
+| Insertion delay in a bank | at most 2.7 ns | 1.70 to 2.41 ns | `make insertion-delay`, run 26 |
 | Insertion delay from the top pin | at most 5.0 ns | 0.90 to 3.60 ns, read flat | `make insertion-delay`, run 21 |
 | Clock transition | at most 0.45 ns | bank 0.469 ns, top flat 0.519 ns, both on one bank leaf (open); 8 bank clock pins over sign-off's 150 ps at typical (open) | `make insertion-delay`, run 16 |
 | Signal transition | at most 0.9 ns | bank 546 pins over, worst 1.80 ns; top 769 pins over, worst 4.21 ns (open) | run 16, run 21 |
 | Clock trunks on Metal4 and Metal5 at double width and spacing | no segment outside the rule | bank 1,595 and top 857 segments outside Metal4 and Metal5 (open) | `make trunk-rule` |
-| Bank outline and utilization | 2:1, 52% | 1,657.92 x 832.44 um, 53.4% routed | run 16, `make utilization` |
+| Bank outline and utilization | 2:1, 52% | 1,657.92 x 832.44 um, 57.0% routed (open) | run 26, `make utilization` |
 | DRC, LVS | clean | bank: no DRC marker, LVS clean; top: LVS passes outside the banks, with an error on the unsigned bank's inside; DRC had no verdict yet (open) | run 16, run 21 |
 | Antennas | clean | bank clean; top 7 nets over, worst ratio 444 (open) | run 16, run 21 |
 | Top outline | 3:2, banks 2x2 around a spine | 4,020.48 x 2,680.02 um | run 21 |
