@@ -113,4 +113,44 @@ Open
 Top
 ---
 
-Run 27 was a trial of the top on run 24's views. It reached global route with +0.03 ns of setup and -0.02 ns of hold at fast, and routed to no violation with 887 nets over the antenna ratio. It was stopped in its antenna rounds once run 26's views existed. The top now has three antenna rounds after the detailed route.
+Run 27 was a trial of the top on run 24's views. It reached global route with +0.03 ns of setup and -0.02 ns of hold at fast, and routed to no violation with 887 nets over the antenna ratio. It was stopped in its antenna rounds once run 26's views existed.
+
+Run 29 is the top built by ``make`` from synthesis to GDS on run 26's views, with the fitted estimates, the tie cells at the ports and a third antenna round. Global route ended with 20 overflows. The detailed route reached no violation in nine iterations, and the three antenna rounds took the nets over the ratio from 901 to 47, 2 and 1, with 1,296 diodes. From its whole sign-off run (``build/signoff/l2c``)::
+
+    OPEN  slack        fail output_setup/func/slow_1p08V_125C: -0.43384 ns (at least 0), u_bank3/scan_out[3] to scan_out[19]; 3 of 896 endpoints miss
+    OPEN  slack        fail output_hold/shift/fast_1p32V_m40C: -0.10288 ns (at least 0), u_reg_port.u_ack_sync.stage2$_DFF_PN0_/Q to scan_out[3]; 1 of 896 endpoints miss
+    OPEN  electrical   fail slew/func/slow_1p08V_125C: 70 pins over; worst place31644/A 2.143 ns (at most 0.9), ANTENNA_609/A 2.143 ns (at most 0.9)
+    OPEN  electrical   fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_clk_reg/X 16 (at most 8)
+    OPEN  antenna      fail nets: 1 nets break an antenna rule: net38717 on Metal2 at u_mem_arb.rd_data[113]$_DFF_P_/D (ratio 331.99, at most 200.00)
+    PASS  clocks       16 of 16 items passed
+
+Setup and hold inside the top now pass, and the 4.2 ns slews on the constant AXI outputs are gone. What is left comes from the antenna rounds after the detailed route, whose diodes and reroutes no repair sees, and from the scan ports' budgets.
+
+.. list-table:: Top, sign-off figures at slow unless named
+   :header-rows: 1
+
+   * - Figure
+     - Run 21
+     - Run 29
+   * - Setup WNS inside the top
+     - -0.705 ns, 42 endpoints
+     - +0.069 ns, into u_bank0
+   * - Hold WNS inside the top
+     - -0.029 ns
+     - +0.081 ns at fast
+   * - Output budget misses
+     - scan_out[13], -0.265 ns
+     - scan_out[19], -0.434 ns; scan_out[3] hold -0.103 ns at fast in shift
+   * - Slew pins over 0.9 ns
+     - 769, worst 4.21 ns
+     - 70, worst 2.14 ns
+   * - Antenna nets
+     - 7
+     - 1
+   * - Cell area (flow)
+     - 602,756 um2
+     - 621,314 um2
+
+Own checks on run 29 with bank run 26: scan shift passes all 20 chains, insertion read flat is 0.79 to 3.49 ns but the clock transition reaches 0.498 ns at ``u_bank0/clkbuf_macro_1/A``, the trunk rule fails (1,503 bank and 853 top segments), and flat timing fails with setup -0.473 ns at slow on 47 endpoints (worst from ``scan_in[9]`` into ``u_bank1``'s chain under the functional input budget) and shift hold -0.213 ns on one endpoint.
+
+Not run on run 29: a top ECO stage, the strict antenna deck, and a ``[frozen]`` comparison.

@@ -13,7 +13,7 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 The design is **not signed off**. Both levels go from RTL to GDS with `make`, and both have had a whole `signoff run`.
 
 - The bank (`l2c_bank`, run 26) ends SIGNOFF OPEN on 14 slew pins (worst 0.958 ns), one SRAM output at 65.7 fF against 64 fF, and the record. Setup (+0.290 ns), hold (+0.042 ns), the clock checks, DRC, LVS, antennas, routing, equivalence, gate-level simulation, crossings, the grid and IR drop pass. The flow's wire estimates were fitted to the extraction to get there ([runs/wire_estimates.rst](runs/wire_estimates.rst)). The routed bank's utilization is 57.0% against 52%. An ECO stage for the last misses leaves clock nets open, so the signed bank is `6_final` ([runs/bank_eco.rst](runs/bank_eco.rst)).
-- The top (`l2c`, run 21) is routed with no router violation on the bank views of run 16, after the mode table moved west of the stem's head ([runs/top_floorplan.rst](runs/top_floorplan.rst)). In its whole run, structure, crossings, equivalence, gate-level simulation, clocks, routing, the grid and IR drop pass. Setup (-0.705 ns between the northern banks), hold (-0.029 ns), slew (769 pins), 7 antenna nets, LVS inside the unsigned bank, levels and the record are open, and the kit's DRC deck on the whole top had not finished after 75 minutes when these records were written ([runs/top_signoff.rst](runs/top_signoff.rst)).
+- The top (`l2c`, run 29) is built by `make` end to end on the views of bank run 26 and routed with no router violation. In its whole run, setup and hold inside the top, the clock checks, structure, crossings, equivalence, gate-level simulation, mutants, routing, the grid and IR drop pass. Output budgets on two scan ports (-0.434 ns setup in func, -0.103 ns hold in shift), 70 slew pins (worst 2.14 ns), one clock root over its fanout limit, one antenna net, LVS inside the unsigned bank, levels and the record are open ([runs/wire_estimates.rst](runs/wire_estimates.rst)). DRC_STATUS
 - The RTL is frozen at commit f6ac244 (below).
 
 Every open item stands in [signoff/pending](signoff/pending), and the runs are in [runs/runs.rst](runs/runs.rst).
@@ -30,17 +30,17 @@ Each figure names where it comes from: a bench run of `signoff run signoff/l2c.t
 | Flush of a fully dirty coherent cache | at most 4,600 cycles | 4,134 cycles | bench `test=flush` |
 | Hit latency, request pin to first beat | at most 11 cycles | 7 cycles, read hit that snoops included | bench `test=latency` |
 | Core ports ready after `rst_core_n` | at most 520 edges | 516 edges | `make reset-x` |
-| Setup, slow 1.08 V 125 C, aged, 5% OCV | slack at least 0 | bank +0.290 ns; top -0.705 ns on the bank views (open); flat -1.366 ns (open) | run 16, run 21 (`signoff run`), `make flat-timing` |
-| Hold, slow and fast | slack at least 0 | bank +0.042 / +0.066 ns; top -0.029 ns at slow (open); flat -0.007 / -0.059 ns (open) | run 16, run 21, `make flat-timing` |
+| Setup, slow 1.08 V 125 C, aged, 5% OCV | slack at least 0 | bank +0.290 ns; top +0.069 ns inside, scan_out[19] output budget -0.434 ns (open); flat -0.473 ns (open) | run 26, run 29 (`signoff run`), `make flat-timing` |
+| Hold, slow and fast | slack at least 0 | bank +0.042 / +0.066 ns; top +0.199 / +0.081 ns in func, scan_out[3] output budget -0.103 ns at fast in shift (open); flat +0.005 / +0.019 ns in func, -0.213 ns in shift (open) | run 26, run 29, `make flat-timing` |
 | Insertion delay in a bank | at most 2.7 ns | 1.70 to 2.41 ns | `make insertion-delay`, run 26 |
-| Insertion delay from the top pin | at most 5.0 ns | 0.90 to 3.60 ns, read flat | `make insertion-delay`, run 21 |
-| Clock transition | at most 0.45 ns | bank 0.469 ns, top flat 0.519 ns, both on one bank leaf (open); 8 bank clock pins over sign-off's 150 ps at typical (open) | `make insertion-delay`, run 16 |
-| Signal transition | at most 0.9 ns | bank 546 pins over, worst 1.80 ns; top 769 pins over, worst 4.21 ns (open) | run 16, run 21 |
-| Clock trunks on Metal4 and Metal5 at double width and spacing | no segment outside the rule | bank 1,595 and top 857 segments outside Metal4 and Metal5 (open) | `make trunk-rule` |
+| Insertion delay from the top pin | at most 5.0 ns | 0.79 to 3.49 ns, read flat | `make insertion-delay`, run 29 |
+| Clock transition | at most 0.45 ns | bank 0.448 ns; top flat 0.498 ns at a bank's SRAM clock buffer (open); clock pins within sign-off's 150 ps at typical at both levels | `make insertion-delay`, run 26, run 29 |
+| Signal transition | at most 0.9 ns | bank 14 pins over, worst 0.958 ns; top 70 pins over, worst 2.14 ns (open) | run 26, run 29 |
+| Clock trunks on Metal4 and Metal5 at double width and spacing | no segment outside the rule | bank 1,503 and top 853 segments outside Metal4 and Metal5 (open) | `make trunk-rule`, run 26, run 29 |
 | Bank outline and utilization | 2:1, 52% | 1,657.92 x 832.44 um, 57.0% routed (open) | run 26, `make utilization` |
 | DRC, LVS | clean | bank: no DRC marker, LVS clean; top: LVS passes outside the banks, with an error on the unsigned bank's inside; DRC had no verdict yet (open) | run 16, run 21 |
-| Antennas | clean | bank clean; top 7 nets over, worst ratio 444 (open) | run 16, run 21 |
-| Top outline | 3:2, banks 2x2 around a spine | 4,020.48 x 2,680.02 um | run 21 |
+| Antennas | clean | bank clean; top 1 net over, ratio 332 (open) | run 26, run 29 |
+| Top outline | 3:2, banks 2x2 around a spine | 4,020.48 x 2,680.02 um | run 29 |
 | Plain channel between banks | at most 40 um | 40 um | `flow/l2c/floorplan.tcl` |
 | Pin sides | cores 0 and 1 west, 2 and 3 east, the rest south | placed so; checked by script for the bank only | `make check-floorplan` |
 | Static IR drop | 3% per rail, 1.5% a level | bank 0.073% at 13.6 mW on the workload; top 0.03%, an estimate, since the banks' power comes from their Liberty views | run 16, run 21 |
