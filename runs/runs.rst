@@ -218,7 +218,7 @@ Each row is one run of the flow that decided something, in order. Setup is at th
      - Top floorplan: the mode table's place
    * - 21
      - ``l2c``
-     - detailed route with two antenna rounds, final, GDS, ``signoff run``, DRC unfinished at landing
+     - detailed route with two antenna rounds, final, GDS, ``signoff run``; DRC passed in a later run of its own
      - -0.71
      - -4.8
      - -0.03 / met
@@ -296,3 +296,13 @@ Each row is one run of the flow that decided something, in order. Setup is at th
      - 0
      -
      - Bank ECO stage
+   * - 29
+     - ``l2c``
+     - whole chain by ``make`` on the views of run 26, three antenna rounds, final, GDS, ``signoff run``
+     - +0.07
+     - 0
+     - +0.20 / +0.08
+     - 20
+     - 0
+     - 621,314
+     - Wire estimates and the last slews

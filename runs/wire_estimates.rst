@@ -63,7 +63,7 @@ Run 24 took the bank through the whole chain with the fitted values and the marg
     FAIL  slack        fail pending/*: nothing fails under the pending row l2c_bank:slack: remove the row
     FAIL  clocks       fail pending/*: nothing fails under the pending row l2c_bank:clocks: remove the row
 
-The FAIL lines are the pending rows that the run read, which are now removed. DRC, LVS, antennas, routing, equivalence, gate-level simulation, mutants and IR drop passed as before.
+The FAIL lines are the pending rows that the run read, which are now removed. A second whole run on the same database with the rows removed ended SIGNOFF OPEN with 27 checks passed and electrical and the record open. DRC, LVS, antennas, routing, equivalence, gate-level simulation, mutants and IR drop passed as before.
 
 .. list-table:: Bank, sign-off figures
    :header-rows: 1
@@ -124,7 +124,7 @@ Run 29 is the top built by ``make`` from synthesis to GDS on run 26's views, wit
     OPEN  antenna      fail nets: 1 nets break an antenna rule: net38717 on Metal2 at u_mem_arb.rd_data[113]$_DFF_P_/D (ratio 331.99, at most 200.00)
     PASS  clocks       16 of 16 items passed
 
-Setup and hold inside the top now pass, and the 4.2 ns slews on the constant AXI outputs are gone. What is left comes from the antenna rounds after the detailed route, whose diodes and reroutes no repair sees, and from the scan ports' budgets.
+Setup and hold inside the top now pass, LVS passes with the banks taken from their own run, and the 4.2 ns slews on the constant AXI outputs are gone. What is left comes from the antenna rounds after the detailed route, whose diodes and reroutes no repair sees, and from the scan ports' budgets.
 
 .. list-table:: Top, sign-off figures at slow unless named
    :header-rows: 1

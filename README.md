@@ -13,7 +13,7 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 The design is **not signed off**. Both levels go from RTL to GDS with `make`, and both have had a whole `signoff run`.
 
 - The bank (`l2c_bank`, run 26) ends SIGNOFF OPEN on 14 slew pins (worst 0.958 ns), one SRAM output at 65.7 fF against 64 fF, and the record. Setup (+0.290 ns), hold (+0.042 ns), the clock checks, DRC, LVS, antennas, routing, equivalence, gate-level simulation, crossings, the grid and IR drop pass. The flow's wire estimates were fitted to the extraction to get there ([runs/wire_estimates.rst](runs/wire_estimates.rst)). The routed bank's utilization is 57.0% against 52%. An ECO stage for the last misses leaves clock nets open, so the signed bank is `6_final` ([runs/bank_eco.rst](runs/bank_eco.rst)).
-- The top (`l2c`, run 29) is built by `make` end to end on the views of bank run 26 and routed with no router violation. In its whole run, setup and hold inside the top, the clock checks, structure, crossings, equivalence, gate-level simulation, mutants, routing, the grid and IR drop pass. Output budgets on two scan ports (-0.434 ns setup in func, -0.103 ns hold in shift), 70 slew pins (worst 2.14 ns), one clock root over its fanout limit, one antenna net, LVS inside the unsigned bank, levels and the record are open ([runs/wire_estimates.rst](runs/wire_estimates.rst)). DRC_STATUS
+- The top (`l2c`, run 29) is built by `make` end to end on the views of bank run 26 and routed with no router violation. In its whole run, setup and hold inside the top, the clock checks, structure, crossings, equivalence, gate-level simulation, mutants, routing, the grid and IR drop pass. Output budgets on two scan ports (-0.434 ns setup in func, -0.103 ns hold in shift), 70 slew pins (worst 2.14 ns), one clock root over its fanout limit, one antenna net, levels and the record are open. LVS passes, with the banks checked by their own run ([runs/wire_estimates.rst](runs/wire_estimates.rst)). DRC_STATUS
 - The RTL is frozen at commit f6ac244 (below).
 
 Every open item stands in [signoff/pending](signoff/pending), and the runs are in [runs/runs.rst](runs/runs.rst).
