@@ -123,8 +123,11 @@ Run 29 is the top built by ``make`` from synthesis to GDS on run 26's views, wit
     OPEN  electrical   fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_clk_reg/X 16 (at most 8)
     OPEN  antenna      fail nets: 1 nets break an antenna rule: net38717 on Metal2 at u_mem_arb.rd_data[113]$_DFF_P_/D (ratio 331.99, at most 200.00)
     PASS  clocks       16 of 16 items passed
+    FAIL  drc          fail pending/*: nothing fails under the pending row l2c:drc: remove the row
+    FAIL  lvs          fail pending/*: nothing fails under the pending row l2c:lvs: remove the row
+    SIGNOFF FAIL l2c (not signed off): 24 passed; failed: drc, lvs; open: antenna, slack, electrical, levels, record
 
-Setup and hold inside the top now pass, LVS passes with the banks taken from their own run, and the 4.2 ns slews on the constant AXI outputs are gone. What is left comes from the antenna rounds after the detailed route, whose diodes and reroutes no repair sees, and from the scan ports' budgets.
+The DRC and LVS failures are pending rows that nothing failed under, now removed. The whole run was not repeated with them removed. The kit's DRC deck found no marker on the whole top in 3,786 s, with the banks read as black boxes checked by their own run. Setup and hold inside the top now pass, LVS passes with the banks taken from their own run, and the 4.2 ns slews on the constant AXI outputs are gone. What is left comes from the antenna rounds after the detailed route, whose diodes and reroutes no repair sees, and from the scan ports' budgets.
 
 .. list-table:: Top, sign-off figures at slow unless named
    :header-rows: 1

@@ -13,7 +13,7 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 The design is **not signed off**. Both levels go from RTL to GDS with `make`, and both have had a whole `signoff run`.
 
 - The bank (`l2c_bank`, run 26) ends SIGNOFF OPEN on 14 slew pins (worst 0.958 ns), one SRAM output at 65.7 fF against 64 fF, and the record. Setup (+0.290 ns), hold (+0.042 ns), the clock checks, DRC, LVS, antennas, routing, equivalence, gate-level simulation, crossings, the grid and IR drop pass. The flow's wire estimates were fitted to the extraction to get there ([runs/wire_estimates.rst](runs/wire_estimates.rst)). The routed bank's utilization is 57.0% against 52%. An ECO stage for the last misses leaves clock nets open, so the signed bank is `6_final` ([runs/bank_eco.rst](runs/bank_eco.rst)).
-- The top (`l2c`, run 29) is built by `make` end to end on the views of bank run 26 and routed with no router violation. In its whole run, setup and hold inside the top, the clock checks, structure, crossings, equivalence, gate-level simulation, mutants, routing, the grid and IR drop pass. Output budgets on two scan ports (-0.434 ns setup in func, -0.103 ns hold in shift), 70 slew pins (worst 2.14 ns), one clock root over its fanout limit, one antenna net, levels and the record are open. LVS passes, with the banks checked by their own run ([runs/wire_estimates.rst](runs/wire_estimates.rst)). DRC_STATUS
+- The top (`l2c`, run 29) is built by `make` end to end on the views of bank run 26 and routed with no router violation. In its whole run, setup and hold inside the top, the clock checks, structure, crossings, equivalence, gate-level simulation, mutants, routing, the grid and IR drop pass. Output budgets on two scan ports (-0.434 ns setup in func, -0.103 ns hold in shift), 70 slew pins (worst 2.14 ns), one clock root over its fanout limit, one antenna net, levels and the record are open. LVS passes, with the banks checked by their own run ([runs/wire_estimates.rst](runs/wire_estimates.rst)). The kit's DRC deck found no marker on the whole top in 63 minutes, with the banks checked by their own run.
 - The RTL is frozen at commit f6ac244 (below).
 
 Every open item stands in [signoff/pending](signoff/pending), and the runs are in [runs/runs.rst](runs/runs.rst).
@@ -38,16 +38,16 @@ Each figure names where it comes from: a bench run of `signoff run signoff/l2c.t
 | Signal transition | at most 0.9 ns | bank 14 pins over, worst 0.958 ns; top 70 pins over, worst 2.14 ns (open) | run 26, run 29 |
 | Clock trunks on Metal4 and Metal5 at double width and spacing | no segment outside the rule | bank 1,503 and top 853 segments outside Metal4 and Metal5 (open) | `make trunk-rule`, run 26, run 29 |
 | Bank outline and utilization | 2:1, 52% | 1,657.92 x 832.44 um, 57.0% routed (open) | run 26, `make utilization` |
-| DRC, LVS | clean | bank: no DRC marker, LVS clean; top: LVS passes outside the banks, with an error on the unsigned bank's inside; DRC had no verdict yet (open) | run 16, run 21 |
+| DRC, LVS | clean | bank: no DRC marker, LVS clean; top: no DRC marker, LVS clean, with the banks checked by their own run | run 26, run 29 |
 | Antennas | clean | bank clean; top 1 net over, ratio 332 (open) | run 26, run 29 |
 | Top outline | 3:2, banks 2x2 around a spine | 4,020.48 x 2,680.02 um | run 29 |
 | Plain channel between banks | at most 40 um | 40 um | `flow/l2c/floorplan.tcl` |
 | Pin sides | cores 0 and 1 west, 2 and 3 east, the rest south | placed so; checked by script for the bank only | `make check-floorplan` |
-| Static IR drop | 3% per rail, 1.5% a level | bank 0.073% at 13.6 mW on the workload; top 0.03%, an estimate, since the banks' power comes from their Liberty views | run 16, run 21 |
+| Static IR drop | 3% per rail, 1.5% a level | bank 0.039% at 13.7 mW on the workload; top 0.035%, an estimate, since the banks' power comes from their Liberty views | run 26, run 29 |
 | Scan | full scan, 20 chains, shift at 25 MHz | 20 chains, 20,203 flops, each shifted through, on both levels' final netlists | `make scan-shift` |
 | Cells | bank 15,000, top 14,000, 74,000 placed | bank 12,763 and top 18,225 at synthesis, 69,277 in all | run 2 |
 | SRAM macros | 13 | 13 | |
-| Coverage | 90% of lines and branches | top 98.7% and 97.0%, bank 97.6% and 94.4% | run 21, run 16 |
+| Coverage | 90% of lines and branches | top 98.7% and 97.0%, bank 97.6% and 94.4% | run 29, run 26 |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | `signoff run --only mutants`, [runs/mutants.rst](runs/mutants.rst) |
 
 Known weaknesses, besides the open rows above:
