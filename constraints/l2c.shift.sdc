@@ -28,11 +28,21 @@ set_load 0.020 [get_ports {scan_out*}]
 source /opt/signoff/sdc.tcl
 
 # CLK_CORE: SCAN PORTS
+# Chain 3 shifts in the register port's domain, so its two ports are timed with that port below, as in
+# functional mode.
 set outside [at_mean_arrival clk_core]
-set_input_delay {*}$outside -max 10.0 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 10.0 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 20} {incr chain} {
+  if {$chain != 3} {
+    lappend core_scan_inputs [get_ports scan_in\[$chain\]]
+    lappend core_scan_outputs [get_ports scan_out\[$chain\]]
+  }
+}
+set_input_delay {*}$outside -max 10.0 $core_scan_inputs
+set_input_delay {*}$outside -min 0.0 $core_scan_inputs
+set_output_delay {*}$outside -max 10.0 $core_scan_outputs
+set_output_delay {*}$outside -min 0.0 $core_scan_outputs
 
 # CLK_CORE: CORE PORTS
 set core_inputs [get_ports {core*_req_valid core*_req_addr* core*_req_wdata* core*_req_op core*_req_id* core*_rsp_ready core*_snp_ack}]
@@ -58,6 +68,10 @@ set_input_delay {*}$register_side -max 16.0 $register_inputs
 set_input_delay {*}$register_side -min 0.0 $register_inputs
 set_output_delay {*}$register_side -max 16.0 $register_outputs
 set_output_delay {*}$register_side -min 0.0 $register_outputs
+set_input_delay {*}$register_side -max 10.0 [get_ports {scan_in[3]}]
+set_input_delay {*}$register_side -min 0.0 [get_ports {scan_in[3]}]
+set_output_delay {*}$register_side -max 10.0 [get_ports {scan_out[3]}]
+set_output_delay {*}$register_side -min 0.0 [get_ports {scan_out[3]}]
 
 # RESETS
 # In test mode the reset pins drive the registers directly, and the tester holds them released through shift, so only a bound on the wire is kept.
@@ -68,7 +82,7 @@ set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 # CLK_REG AND CLK_CORE
 # No scan chain mixes the two clocks, so in shift every path between them ends on a functional D pin that the
 # scan enable keeps from capturing. Hold is dropped on those register paths alone, and setup keeps its period.
-# The ports keep their hold checks, since chain 3's scan ports are timed against clk_core here.
+# The ports keep their hold checks.
 set_false_path -hold -from [all_registers -clock clk_reg] -to [all_registers -clock clk_core]
 # As above, in the other direction.
 set_false_path -hold -from [all_registers -clock clk_core] -to [all_registers -clock clk_reg]

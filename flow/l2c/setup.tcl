@@ -64,23 +64,24 @@ set block_clock_step 700
 # extraction leaves out, so repair at global route keeps margins for it.
 set setup_margin 0.2
 set hold_margin 0.08
-set route_design_margin 15
+# The bank's routed nets of run 26 came out up to 25% over their global-route slew and capacitance.
+set route_design_margin 25
 set max_utilization 95
 set hold_buffer_percent 40
 
 # ROUTING
 # Metal2 and Metal3 keep more of their tracks than in the bank, since the spine's long wires need them.
 set route_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
-# Rerouting rounds took the overflow only from 5,900 after five to 4,600 after ten, under 0.4% of the usage,
-# so the rest is left to the detailed router.
-set route_iterations 10
+# Run 29's route kept 20 overflows after ten rerouting rounds, and the same placement cleared them after 15.
+# Any that stay are left to the detailed router.
+set route_iterations 50
 set route_allow_congestion 1
 # The top is repaired once before global routing and once more on the global routes, whose detours left long
-# unbuffered wires and hold misses that placement estimates do not show. Antennas are repaired on the routed
-# database only, since the antenna repair's own global route stops on the top's last overflows (GRT-0232).
+# unbuffered wires and hold misses that placement estimates do not show. Antennas are repaired on the global
+# routes once they have no overflow, since the antenna repair's own route stops on any (GRT-0232).
 set repair_before_route 1
 set repair_rounds 1
-set antenna_iterations 0
+set antenna_iterations 5
 # The banks' abstracts carry no antenna values, so their pins get diodes before global routing.
 set antenna_block_inputs 1
 # Rounds of antenna repair and rerouting after the detailed route.

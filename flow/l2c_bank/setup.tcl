@@ -10,9 +10,9 @@ set block_libs {slow {} typical {} fast {}}
 # FLOORPLAN
 set aspect_ratio 2.0
 set utilization 0.52
-# Placement repair adds about 4% to the synthesized area with scan, the clock tree about 7% and about 1,200 hold
-# cells about 6% more.
-set area_growth 1.17
+# The routed cells of run 26 took 1.28 times the synthesized area. Repair on the fitted wire estimates and about
+# 2,200 hold cells add more than the placement repair and the clock tree.
+set area_growth 1.28
 set macro_halo 10.0
 # Between the tag and data pin rows. Wires from the compare and capture logic leave it sideways around the tag
 # macro, so it is held a little above the planned 100 um.
@@ -54,7 +54,8 @@ set macro_clock_levels 3
 # extraction leaves out, so repair at global route keeps margins for it.
 set setup_margin 0.2
 set hold_margin 0.06
-set route_design_margin 15
+# The routed nets of run 26 came out up to 25% over their global-route slew and capacitance.
+set route_design_margin 25
 # Hold is repaired from global route on, since the routed trunks move the gated trees' arrivals by up to 0.25 ns
 # from the placement estimate and the hold cells that the tree stage adds are then partly in the wrong places.
 set cts_hold_repair 0

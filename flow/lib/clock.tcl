@@ -280,3 +280,49 @@ proc view_clock_latency {view} {
   }
   return [expr {($shortest + $longest) / 2.0}]
 }
+
+# A clock driver over the fanout limit hands its loads to new buffers of its own kind, up to the limit each,
+# grouped along x. The tree builder gives the root of a small compact tree, such as the register port's, one
+# load for each cluster. Every load of the driver passes one more buffer, so the tree stays balanced.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver} {
+        lappend loads [list [lindex [center $iterm] 0] $iterm]
+      }
+    }
+    if {[llength $loads] <= $limit} continue
+    set loads [lsort -integer -index 0 $loads]
+    set group_size [expr {int(ceil(double([llength $loads]) / ceil(double([llength $loads]) / $limit)))}]
+    set master [[$driver getInst] getMaster]
+    for {set first 0} {$first < [llength $loads]} {incr first $group_size} {
+      set name "[[$driver getInst] getName]_split_$added"
+      set buffer [odb::dbInst_create $block $master $name]
+      set group_net [odb::dbNet_create $block ${name}_net]
+      $group_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $group_net
+      set sum_x 0
+      set sum_y 0
+      set group [lrange $loads $first [expr {$first + $group_size - 1}]]
+      foreach load $group {
+        set iterm [lindex $load 1]
+        $iterm disconnect
+        $iterm connect $group_net
+        lassign [center $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+  }
+  return $added
+}

@@ -37,6 +37,7 @@ if {[llength $hard_blocks]} {
   set latency [view_clock_latency [dict get $block_libs slow]]
   lappend attached {*}[block_clock_report $block_chains $block_clock_pin $latency $block_clock]
 }
+puts "clock buffers added for fanout: [split_clock_fanout $cts_cluster_size]"
 set attached_file [open $out/reports/macro_clocks.txt w]
 puts $attached_file [join $attached \n]
 close $attached_file

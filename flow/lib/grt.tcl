@@ -47,7 +47,9 @@ set route_options [expr {$route_allow_congestion ? "-allow_congestion" : ""}]
 global_route -congestion_iterations $route_iterations -congestion_report_file $congestion -verbose {*}$route_options
 
 # ANTENNAS
-if {$antenna_iterations} {
+# A block repaired before routing is left to the antenna repair after its repair rounds, since the estimator
+# refuses the incremental routes of this one on placement parasitics (EST-0104).
+if {$antenna_iterations && !$repair_before_route} {
   repair_antennas $kit_antenna_cell -iterations $antenna_iterations -ratio_margin 30
   global_connect
 }
@@ -91,11 +93,29 @@ report_stage 5_1_grt_before_repair
 for {set round 0} {$round < $repair_rounds} {incr round} {
   repair_round
 }
+
+# The last round's hold cells and reroutes left a flop of the bank driving its detoured net at 1.33 ns, so slew
+# and capacitance are repaired once more.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin $route_design_margin -cap_margin $route_design_margin
+read_sdc constraints/$block.func.sdc
+reroute_repairs
+estimate_parasitics -global_routing
 global_connect
 
 # ANTENNAS AFTER REPAIR
+# The jumpers and diodes change repaired nets, which broke the slew limit on the top's long nets, so slew and
+# capacitance are repaired once more. The antenna repair leaves nets that the estimator holds as changed, and
+# the resizer refuses to start on them (EST-0104) until the placement estimate has run over every net.
 if {$antenna_iterations} {
   repair_antennas $kit_antenna_cell -iterations $antenna_iterations -ratio_margin 30
+  global_connect
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design -slew_margin $route_design_margin -cap_margin $route_design_margin
+  read_sdc constraints/$block.func.sdc
+  reroute_repairs
   global_connect
   estimate_parasitics -global_routing
 }

@@ -16,6 +16,14 @@ scan_stitch $scan_chains $out/reports/scan_chains.txt
 # Synthesis leaves one tie cell of each kind. Its loads are grouped by 40 um tiles, at most 8 to a group, and
 # each group gets a copy of the cell at its centre. The repairs leave constant nets alone, so a group that
 # spans the block would keep its slew.
+proc pin_position {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
 proc share_tie_cells {cell port fanout} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
@@ -27,7 +35,7 @@ proc share_tie_cells {cell port fanout} {
     set tiles {}
     foreach iterm [$net getITerms] {
       if {[$iterm getInst] eq $inst} continue
-      lassign [[$iterm getInst] getLocation] x y
+      lassign [pin_position $iterm] x y
       dict lappend tiles "[expr {$y / 40000}] [expr {$x / 40000}]" $iterm
     }
     set groups {}
@@ -53,7 +61,7 @@ proc share_tie_cells {cell port fanout} {
           $iterm disconnect
           $iterm connect $shared
         }
-        lassign [[$iterm getInst] getLocation] x y
+        lassign [pin_position $iterm] x y
         incr sum_x $x
         incr sum_y $y
       }
@@ -101,11 +109,10 @@ proc tie_ports {cell port} {
   }
   return $copies
 }
+
 foreach tie [list $kit_tie_high $kit_tie_low] {
   puts "tie cells: [tie_ports {*}$tie] at ports for [lindex $tie 0]"
-  puts "tie cells: [share_tie_cells {*}$tie 8] copies of [lindex $tie 0]"
 }
-global_connect
 
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own. The scan controls are freed from their case analysis
@@ -116,6 +123,41 @@ buffer_ports -inputs -outputs
 # GLOBAL PLACEMENT
 # Routability-driven, since the wires that leave the band between the macros crowd its corners.
 global_placement -timing_driven -routability_driven -density $place_density
+
+# PORT BUFFERS AT THE PORTS
+# Each port buffer stands at its pin, and its port net is kept from the repairs. The placer had left the top's
+# memory port buffers up to 1.2 mm inside, the repairs then drove those ports from there, and the routed
+# wires broke the slew limit.
+proc place_port_buffers {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match input* [$inst getName]] && ![string match output* [$inst getName]]} continue
+    set master [$inst getMaster]
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    $net setDoNotTouch 1
+    incr moved
+  }
+  return $moved
+}
+puts "port buffers placed at their ports: [place_port_buffers]"
+
+# SHARED TIE CELLS
+# The tie cells are shared once their loads are placed, since the placer moved copies made before it hundreds
+# of um from their groups.
+foreach tie [list $kit_tie_high $kit_tie_low] {
+  puts "tie cells: [share_tie_cells {*}$tie 8] copies of [lindex $tie 0]"
+}
+global_connect
+detailed_placement
 
 # DESIGN REPAIR
 estimate_parasitics -placement
