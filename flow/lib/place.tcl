@@ -127,7 +127,8 @@ global_placement -timing_driven -routability_driven -density $place_density
 # PORT BUFFERS AT THE PORTS
 # Each port buffer stands at its pin, and its port net is kept from the repairs. The placer had left the top's
 # memory port buffers up to 1.2 mm inside, the repairs then drove those ports from there, and the routed
-# wires broke the slew limit.
+# wires broke the slew limit. The timing-driven placer replaces some port buffers with its own, so any buffer
+# alone on a port net counts.
 proc place_port_buffers {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -136,8 +137,8 @@ proc place_port_buffers {} {
     set net [$bterm getNet]
     if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
     set inst [[lindex [$net getITerms] 0] getInst]
-    if {![string match input* [$inst getName]] && ![string match output* [$inst getName]]} continue
     set master [$inst getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} continue
     set box [$bterm getBBox]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
