@@ -306,3 +306,33 @@ Each row is one run of the flow that decided something, in order. Setup is at th
      - 0
      - 621,314
      - Wire estimates and the last slews
+   * - 30
+     - ``l2c``
+     - global route trials A to G on the tree of run 29, and trial K on the bank's tree of run 31
+     - +0.01 (G)
+     - 0
+     - +0.13 / +0.03 (G)
+     - 0
+     -
+     - 621,492 (G)
+     - Antennas at global route, port buffers and tie cells
+   * - 31
+     - ``l2c_bank``
+     - whole chain by ``make`` at growth 1.28, port buffers at their pins, antenna repair followed by design repair at global route, ``signoff run --record``
+     - +0.229
+     - 0
+     - +0.072 / -0.023
+     - 0
+     - 0
+     - 416,080
+     - Antennas at global route, port buffers and tie cells
+   * - 32
+     - ``l2c``
+     - whole chain by ``make`` on the views of run 31, antenna repair at global route, three antenna rounds after the detailed route, ``signoff run --record``
+     - -0.090
+     - -0.134
+     - +0.174 / +0.042
+     - 0
+     - 0
+     - 622,270
+     - Antennas at global route, port buffers and tie cells
