@@ -28,8 +28,9 @@ set scan_chains {clk_core {0 1 2 3}}
 
 # PLACEMENT
 set place_density 0.62
-# Clock tree and hold cells still to come after placement, for the utilization check.
-set post_place_growth 1.11
+# Clock tree and hold cells still to come after placement, for the utilization check. Run 31's routed cells took
+# 1.15 times their placed area.
+set post_place_growth 1.15
 
 # CLOCK TREE
 set trunk_layer_range Metal4-Metal5
