@@ -28,9 +28,9 @@ set scan_chains {clk_core {0 1 2 3}}
 
 # PLACEMENT
 set place_density 0.62
-# Clock tree and hold cells still to come after placement, for the utilization check. Run 31's routed cells took
-# 1.15 times their placed area.
-set post_place_growth 1.15
+# Clock tree and hold cells still to come after placement, for the floorplan check. That check divides by the
+# die less the macros, so the value is set where run 31's placed cells read the 50.4% that the routed bank holds.
+set post_place_growth 1.165
 
 # CLOCK TREE
 set trunk_layer_range Metal4-Metal5
