@@ -141,4 +141,5 @@ Not done
 - No routed repair stage was signed at either level. The bank's ECO stage still leaves clock nets open (Bank ECO stage), and the top has none.
 - The design repair after the antenna repair at global route sees only the global routes, so the nets that take diodes in the routed antenna rounds are repaired by nothing.
 - The stricter antenna deck of the kit was not run on either GDS.
+- After the whole runs, a change to a bank setting that only the floorplan check reads made ``make`` run the final stage and the GDS stream of both levels again on the same routed databases. The bank's views came out bit-identical, but the GDS files now in the build were not compared with the ones the two runs judged, and their DRC and LVS were not run again.
 - Read flat, the top misses setup by 0.568 ns on 41 endpoints, on paths from one bank's response register through the crossbar into another bank's output clock gate, which the banks' views time within their port budgets. The flat hold miss of -0.044 ns is the bank's own, at the same SRAM input in each bank.
