@@ -24,7 +24,7 @@ ci: bench mutants ci-flow early
 
 # FULL SIGN-OFF
 # The bank is judged first, since the top reads its views. Every check runs even after one has failed.
-signoff: bank-final bank-views top-final
+signoff: bank-eco bank-views top-eco
 	status=0; \
 	signoff run signoff/l2c_bank.toml || status=1; \
 	signoff run signoff/l2c.toml || status=1; \

@@ -5,6 +5,7 @@ OPENROAD ?= openroad -threads 4 -no_splash -exit
 BANK_OPENROAD ?= openroad -threads 8 -no_splash -exit
 TOP_OPENROAD ?= openroad -threads 4 -no_splash -exit
 TOP_ROUTE_OPENROAD ?= openroad -threads 8 -no_splash -exit
+ECO_OPENROAD ?= openroad -threads 8 -no_splash -exit
 YOSYS ?= yosys
 STAMP = $(PYTHON) scripts/stamp.py
 
@@ -23,7 +24,7 @@ TOP_RTL := $(BANK_RTL) $(wildcard rtl/top/*.sv)
 ROLES := slow typical fast
 BANK_VIEWS := $(BANK)/views/l2c_bank.lef $(foreach role,$(ROLES),$(BANK)/views/l2c_bank_$(role).lib)
 
-.PHONY: FORCE kit bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-final bank-eco bank-views \
+.PHONY: FORCE kit bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-final bank-eco bank-views top-eco \
 	top-synth top-floorplan top-place top-cts top-grt top-route top-final ci-flow check-floorplan check-floorplan-fails
 
 # Run a stage, keeping its log, and show the log's end when it fails.
@@ -108,36 +109,53 @@ bank-route: $(BANK)/5_route.odb
 bank-final: $(BANK)/6_final.gds
 
 # ECO
-# A round on the routed bank repairs on the sign-off extraction of the database before it. Its database is not
-# the signed one, since the detailed router leaves clock nets open in it (runs/bank_eco.rst).
-BANK_SIGNED := 6_final
-BANK_ECO_FILES = $(foreach ext,odb def v spef gds,$(BANK)/$(1).$(ext))
+# A round on a routed database repairs on the sign-off extraction of the database before it. The repair and
+# legalization run on the database, and the detailed route in a session read from its DEF with the routed
+# clock nets held (runs/bank_eco.rst). Arguments: folder, block, database before, database after, settings,
+# stream options.
+ECO_FILES = $(foreach ext,odb def v spef gds,$(1)/$(2).$(ext))
 
-define bank_eco_round
-$(BANK)/stamps/$(2): $(BANK)/$(1).odb FORCE
-	@$$(STAMP) $$@ $(BANK)/$(1).odb $(BANK)/$(1).gds flow/l2c_bank/eco.tcl flow/lib/eco.tcl \
-		scripts/stream_gds.py signoff/l2c_bank.toml $$(BANK_SETTINGS) $$(FLOW_COMMON)
+define eco_round
+$(1)/stamps/$(4): $(1)/$(3).odb FORCE
+	@$$(STAMP) $$@ $(1)/$(3).odb $(1)/$(3).gds flow/lib/eco_repair.tcl flow/lib/eco_route.tcl flow/lib/eco.tcl \
+		scripts/stream_gds.py signoff/$(2).toml $$($(5)) $$(FLOW_COMMON)
 
-$(call BANK_ECO_FILES,$(2)) &: $(BANK)/stamps/$(2)
-	$$(call run_stage,signoff run signoff/l2c_bank.toml --only parasitics -D stage=$(1) -j 4 --out $(BANK)/parasitics_$(1),$(BANK)/parasitics_$(1))
-	$$(call run_stage,BLOCK=l2c_bank ECO_FROM=$(1) ECO_TO=$(2) ECO_PARASITICS=$(BANK)/parasitics_$(1)/parasitics \
-		$$(BANK_OPENROAD) flow/l2c_bank/eco.tcl,$(BANK)/$(2).odb)
-	$$(call run_stage,$$(STREAM_GDS) --def $(BANK)/$(2).def --top l2c_bank $$(BANK_STREAM) --out $(BANK)/$(2).gds,$(BANK)/$(2).gds)
-	$$(call run_stage,$$(LAYOUT_IMAGE) --gds $(BANK)/$(2).gds --out $(BANK)/reports/$(2).layout.png \
-		--congestion $(BANK)/reports/5_1_grt.congestion.rpt,$(BANK)/reports/$(2).layout.png)
+$(call ECO_FILES,$(1),$(4)) &: $(1)/stamps/$(4)
+	$$(call run_stage,signoff run signoff/$(2).toml --only parasitics -D stage=$(3) -j 4 --out $(1)/parasitics_$(3),$(1)/parasitics_$(3))
+	$$(call run_stage,BLOCK=$(2) ECO_FROM=$(3) ECO_TO=$(4) ECO_PARASITICS=$(1)/parasitics_$(3)/parasitics \
+		$$(ECO_OPENROAD) flow/lib/eco_repair.tcl,$(1)/$(4)_edit.odb)
+	$$(call run_stage,BLOCK=$(2) ECO_TO=$(4) $$(ECO_OPENROAD) flow/lib/eco_route.tcl,$(1)/$(4).odb)
+	$$(call run_stage,$$(STREAM_GDS) --def $(1)/$(4).def --top $(2) $$($(6)) --out $(1)/$(4).gds,$(1)/$(4).gds)
+	$$(call run_stage,$$(LAYOUT_IMAGE) --gds $(1)/$(4).gds --out $(1)/reports/$(4).layout.png \
+		--congestion $(1)/reports/5_1_grt.congestion.rpt,$(1)/reports/$(4).layout.png)
 endef
 
-$(eval $(call bank_eco_round,6_final,7_eco))
+# The signed bank is the ECO's database. Its views are written from the sign-off extraction of that database.
+BANK_SIGNED := 7_eco
+TOP_SIGNED := 7_eco
+$(eval $(call eco_round,$(BANK),l2c_bank,6_final,7_eco,BANK_SETTINGS,BANK_STREAM))
 
 bank-eco: $(BANK)/7_eco.gds
 
-$(BANK)/stamps/views: $(BANK)/$(BANK_SIGNED).odb FORCE
-	@$(STAMP) $@ $(BANK)/$(BANK_SIGNED).odb $(BANK)/$(BANK_SIGNED).spef flow/lib/views.tcl $(BANK_SETTINGS) $(FLOW_COMMON)
+$(BANK)/stamps/parasitics_$(BANK_SIGNED): $(BANK)/$(BANK_SIGNED).odb FORCE
+	@$(STAMP) $@ $(BANK)/$(BANK_SIGNED).odb $(BANK)/$(BANK_SIGNED).gds signoff/l2c_bank.toml
+
+# The list of the extraction's checksums stands for the extraction in the views' stamp.
+$(BANK)/parasitics_$(BANK_SIGNED).md5: $(BANK)/stamps/parasitics_$(BANK_SIGNED)
+	$(call run_stage,signoff run signoff/l2c_bank.toml --only parasitics -D stage=$(BANK_SIGNED) -j 4 \
+		--out $(BANK)/parasitics_$(BANK_SIGNED),$(BANK)/parasitics_$(BANK_SIGNED))
+	@cd $(BANK)/parasitics_$(BANK_SIGNED)/parasitics && md5sum *.spef > ../../$(notdir $@)
+
+$(BANK)/stamps/views: $(BANK)/$(BANK_SIGNED).odb $(BANK)/parasitics_$(BANK_SIGNED).md5 FORCE
+	@$(STAMP) $@ $(BANK)/$(BANK_SIGNED).odb $(BANK)/parasitics_$(BANK_SIGNED).md5 flow/lib/views.tcl $(BANK_SETTINGS) $(FLOW_COMMON)
 
 $(BANK_VIEWS) &: $(BANK)/stamps/views
-	$(call run_stage,BLOCK=l2c_bank STAGE=$(BANK_SIGNED) CORNER_ROLE=slow TIMING_MODEL=1 $(OPENROAD) flow/lib/views.tcl,$(BANK)/views/slow)
-	$(call run_stage,BLOCK=l2c_bank STAGE=$(BANK_SIGNED) CORNER_ROLE=typical TIMING_MODEL=1 $(OPENROAD) flow/lib/views.tcl,$(BANK)/views/typical)
-	$(call run_stage,BLOCK=l2c_bank STAGE=$(BANK_SIGNED) CORNER_ROLE=fast TIMING_MODEL=1 $(OPENROAD) flow/lib/views.tcl,$(BANK)/views/fast)
+	$(call run_stage,BLOCK=l2c_bank STAGE=$(BANK_SIGNED) CORNER_ROLE=slow TIMING_MODEL=1 VIEW_PARASITICS=$(BANK)/parasitics_$(BANK_SIGNED)/parasitics \
+		$(OPENROAD) flow/lib/views.tcl,$(BANK)/views/slow)
+	$(call run_stage,BLOCK=l2c_bank STAGE=$(BANK_SIGNED) CORNER_ROLE=typical TIMING_MODEL=1 VIEW_PARASITICS=$(BANK)/parasitics_$(BANK_SIGNED)/parasitics \
+		$(OPENROAD) flow/lib/views.tcl,$(BANK)/views/typical)
+	$(call run_stage,BLOCK=l2c_bank STAGE=$(BANK_SIGNED) CORNER_ROLE=fast TIMING_MODEL=1 VIEW_PARASITICS=$(BANK)/parasitics_$(BANK_SIGNED)/parasitics \
+		$(OPENROAD) flow/lib/views.tcl,$(BANK)/views/fast)
 
 # TOP
 TOP_SETTINGS := flow/l2c/setup.tcl constraints/l2c.func.sdc
@@ -189,11 +207,14 @@ $(TOP)/stamps/6_final: $(TOP)/5_route.odb $(BANK)/$(BANK_SIGNED).gds FORCE
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final.gds &: $(TOP)/stamps/6_final
 	$(call run_stage,BLOCK=l2c $(TOP_OPENROAD) flow/lib/final.tcl,$(TOP)/6_final.odb)
-	$(call run_stage,$(STREAM_GDS) --def $(TOP)/6_final.def --top l2c --out $(TOP)/6_final.gds $(BANK_STREAM) --lef $(BANK)/views/l2c_bank.lef \
-		--gds $(BANK)/$(BANK_SIGNED).gds,$(TOP)/6_final.gds)
+	$(call run_stage,$(STREAM_GDS) --def $(TOP)/6_final.def --top l2c --out $(TOP)/6_final.gds $(TOP_STREAM),$(TOP)/6_final.gds)
 	$(call run_stage,$(LAYOUT_IMAGE) --gds $(TOP)/6_final.gds --out $(TOP)/reports/6_final.layout.png \
 		--congestion $(TOP)/reports/5_1_grt.congestion.rpt,$(TOP)/reports/6_final.layout.png)
 
+TOP_STREAM = $(BANK_STREAM) --lef $(BANK)/views/l2c_bank.lef --gds $(BANK)/$(BANK_SIGNED).gds
+$(eval $(call eco_round,$(TOP),l2c,6_final,7_eco,TOP_SETTINGS,TOP_STREAM))
+
+top-eco: $(TOP)/7_eco.gds
 top-cts: $(TOP)/4_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_route.odb

@@ -38,8 +38,8 @@ reset-x-fails:
 # SCAN-SHIFT
 # Each level's final netlist once it has one, and a netlist written from its placed database before. The top is
 # simulated with the bank's netlist under each bank instance.
-# The bank's final netlist is its last ECO round's.
-final_name = $(if $(filter %l2c_bank,$(1)),$(BANK_SIGNED),6_final)
+# Each level's final netlist is its last ECO round's.
+final_name = $(if $(filter %l2c_bank,$(1)),$(BANK_SIGNED),$(TOP_SIGNED))
 stage_of = $(if $(wildcard $(1)/$(call final_name,$(1)).v),final,place)
 netlist_of = $(if $(wildcard $(1)/$(call final_name,$(1)).v),$(1)/$(call final_name,$(1)).v,$(CHECKS)/scan_shift/$(notdir $(1)).place.v)
 write_placed_netlist = $(if $(filter place,$(call stage_of,$(1))),DATABASE=$(1)/3_place.odb \
@@ -76,7 +76,7 @@ scan-shift-fails:
 # Each level from its latest database after the tree, with that stage's parasitics where the flow extracted them.
 # The top counts the banks' latency from their timing views until both levels are final, and is then read flat.
 latest_tree = $(firstword $(wildcard $(1)/$(call final_name,$(1)).odb $(1)/5_route.odb $(1)/4_cts.odb) $(1)/4_cts.odb)
-both_final = $(and $(wildcard $(CHECK_TOP)/6_final.v),$(wildcard $(CHECK_TOP)/6_final.spef),\
+both_final = $(and $(wildcard $(CHECK_TOP)/$(TOP_SIGNED).v),$(wildcard $(CHECK_TOP)/$(TOP_SIGNED).spef),\
 	$(wildcard $(CHECK_BANK)/$(BANK_SIGNED).v),$(wildcard $(CHECK_BANK)/$(BANK_SIGNED).spef))
 insertion_database = DATABASE=$(call latest_tree,$(1)) SPEF=$(wildcard $(patsubst %.odb,%.spef,$(call latest_tree,$(1))))
 

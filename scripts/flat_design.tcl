@@ -16,7 +16,7 @@ proc level_files {name role} {
       return [list $netlist $spef signoff]
     }
   }
-  set stage [expr {$name eq "l2c_bank" ? "6_final" : "6_final"}]
+  set stage 7_eco
   return [list build/$name/$stage.v build/$name/$stage.spef flow]
 }
 

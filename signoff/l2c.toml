@@ -2,10 +2,14 @@ include = "signoff/l2c.limits.toml"
 design = "designs/l2c.json"
 patience = 4
 
+# The ECO stage reads the sign-off extraction of the database named here.
+[vars]
+stage = "7_eco"
+
 [files]
 synth = "build/l2c/1_synth.v"
-odb = "build/l2c/6_final.odb"
-gds = "build/l2c/6_final.gds"
+odb = "build/l2c/$stage.odb"
+gds = "build/l2c/$stage.gds"
 
 [[mode]]
 name = "func"
@@ -27,7 +31,7 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 [[macro]]
 name = "l2c_bank"
 lef = "build/l2c_bank/views/l2c_bank.lef"
-gds = "build/l2c_bank/6_final.gds"
+gds = "build/l2c_bank/7_eco.gds"
 lib = { slow = "build/l2c_bank/views/l2c_bank_slow.lib", typical = "build/l2c_bank/views/l2c_bank_typical.lib", fast = "build/l2c_bank/views/l2c_bank_fast.lib" }
 
 # PORTS OUTSIDE THE SPECIFICATION'S MODES

@@ -48,7 +48,9 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 200
 # The trial route of the tree stage is left out, since at the top it ran over half an hour.
 set clock_trial_route 0
-set clock_driver_slew 0.30
+# Without the trial route the drivers are judged on placement parasitics. At 0.30 ns none was upsized, and a
+# fifth-level buffer at 0.25 ns there broke the clock slew limit at typical once routed (run 32).
+set clock_driver_slew 0.20
 # Rounds of regrouping the flops of each tree among its leaf buffers, for the gated trees whose registers lie
 # far apart along the spine.
 set cts_leaf_rounds 8

@@ -5,9 +5,11 @@ file mkdir $out/views
 # Each corner's model comes from a session with that corner alone, since with several loaded the fast model
 # takes the slow clock-to-output. The constraints are read without driving cells (TIMING_MODEL), which the
 # model would otherwise count into every arc.
+# The model times the bank on sign-off's extraction of the signed database, whose vias and capacitance spread
+# the flow's own extraction leaves out, so that the top times the bank's ports as sign-off times the bank.
 set stage $::env(STAGE)
 open_stage $out/$stage.odb $role 1
-read_spef $out/$stage.spef
+read_spef $::env(VIEW_PARASITICS)/$kit_corner($role).spef
 # The top derates the model's arcs as it derates any cell, so the model itself is written without derates.
 unset_timing_derate
 write_timing_model -library_name ${block}_$kit_corner($role) -cell_name $block $out/views/${block}_$role.lib

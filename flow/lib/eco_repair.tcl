@@ -17,9 +17,7 @@ foreach {layers adjustment} $route_adjustments {
 report_stage ${to}_before
 
 # ECO START
-# The trunk rule stays on and no clock net's wires are destroyed. The detailed router still leaves clock nets
-# open and short of minimum area where it repairs around the changed cells (run 28), so this database is not
-# the signed one.
+# The trunk rule stays on. The routed clock nets are held as fixed wires through the detailed route.
 remove_fillers
 set signatures [net_signatures]
 set masters [cell_masters]
@@ -45,25 +43,20 @@ legalize_changed $masters
 # INCREMENTAL ROUTE
 puts "ECO changed nets: [destroy_changed_wires $signatures]"
 global_route -end_incremental
-puts "ECO changed cells and signal nets near them: [destroy_neighbour_wires $places 4.0]"
+lassign [neighbour_nets $places 4.0] changed_cells near_nets
+set near_signals [lmap net $near_nets {expr {[is_clock_net $net] ? [continue] : $net}}]
+destroy_wires $near_signals
+puts "ECO changed cells [llength $changed_cells], signal nets near them [llength $near_signals]"
 
-# DETAILED ROUTE
-set violations $out/reports/$to.drc.rpt
-detailed_route -output_drc $violations -verbose 1
-set router_violations [drt::detailed_route_num_drvs]
-set antenna_nets [check_antennas]
-check_antennas -report_file $out/reports/$to.antenna.rpt
-
-# FILL
-filler_placement $kit_fill_cells
-check_placement -verbose
-global_connect
-
-# VIEWS
-write_db $out/$to.odb
-write_def $out/$to.def
-write_verilog -remove_cells $kit_fill_cells $out/$to.v
-
-# REPORTS
-extract_stage $to
-report_stage $to [list router_violations $router_violations antenna_nets $antenna_nets]
+# HAND-OVER
+# The detailed route runs in a session of its own, read from the DEF (eco_route.tcl).
+write_db $out/${to}_edit.odb
+write_def $out/${to}_edit.def
+write_net_guides $out/${to}_edit.guides
+set core [[ord::get_db_block] getCoreArea]
+set core_file [open $out/${to}_edit.core w]
+puts $core_file "[$core xMin] [$core yMin] [$core xMax] [$core yMax]"
+close $core_file
+set cells_file [open $out/${to}_edit.cells w]
+puts $cells_file [join [lmap inst $changed_cells {$inst getName}] \n]
+close $cells_file
