@@ -59,7 +59,8 @@ proc destroy_changed_wires {signatures} {
 }
 
 # The detailed router stops on a kept wire whose pin lost its access to a new or moved neighbour (DRT-1231), so
-# the nets of every cell within the halo of a changed cell are routed again as well.
+# the nets of every cell within the halo of a changed cell are routed again as well. Macros and blocks are left
+# out, since their pins' access does not change and their nets are long.
 proc neighbour_nets {places halo} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -90,6 +91,7 @@ proc neighbour_nets {places halo} {
       for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
         if {![dict exists $bins $x,$y]} continue
         foreach other [dict get $bins $x,$y] {
+          if {[[$other getMaster] isBlock]} continue
           set near [$other getBBox]
           if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} continue
           foreach iterm [$other getITerms] {
