@@ -16,6 +16,15 @@ close $core_file
 read_sdc constraints/$block.func.sdc
 source flow/lib/parasitics.tcl
 apply_dont_use
+
+# SUPPLY CONNECTIONS
+# The DEF carries no global connection rules, so the grid's are given again for the cells that the ECO adds.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
 puts "ECO guides: [read_net_guides $out/${to}_edit.guides]"
 set_routing_layers -signal $signal_layers -clock $trunk_layer_range
 
