@@ -108,3 +108,48 @@ Run 26 left 14 slew pins, one SRAM output over its capacitance limit, and nothin
     OPEN  slack        fail hold/func/slow_1p08V_125C: -0.0646 ns, u_wbuf.g_entry[0].row0[39]$_DFF_P_/Q to u_queue.hold[45]$_DFF_P_/SCD
 
 So the trunk rule's removal was not the cause. The detailed router, run again on a database whose clock nets are already routed with their rule, leaves those clock wires open and short of minimum area where it repairs, whether or not the stage touched them. The next try is the one that holds the routed clock nets as special nets while the changed nets are routed. It was not written. The signed bank stays ``6_final`` of run 26.
+
+ECO with held clock nets
+------------------------
+
+Run 33 wrote the held-net ECO on the routed bank of run 31, whose whole sign-off left 9 slew pins (worst 0.908 ns) and one hold miss (-0.023 ns at a data SRAM input). The round is now two sessions. ``flow/lib/eco_repair.tcl`` reads the database and sign-off's extraction of each corner, repairs slew, capacitance, setup and hold, legalizes only the new and resized cells, destroys the wires of the changed nets and of the signal nets within 4 um of a changed standard cell, and hands over a DEF, its guides and the changed cells. ``flow/lib/eco_route.tcl`` reads that DEF, makes each routed clock net special with a copy of its shapes, routes, repairs antennas with the clock nets still held, and releases them. The same round serves the top (``make top-eco``).
+
+Each try on run 31's database failed for one reason, which the next fixed:
+
+- The router refuses guides on a special net (DRT-0218). The held nets' guides are set aside and put back on release.
+- The copy gave 1,895 spacing faults against unchanged signal wires at the first iteration. The router reads a special box as a path and extends it by half its width at both ends, so each copied box is now shortened by as much. Three faults were left.
+- In a session read from the ``.odb``, the router failed writing its pin access back (DRT-0300, once a crash in ``updateDbAccessPoints``). The route session now reads the DEF, and the guides travel in a file.
+- A design read from the DEF takes its core from the rows, which the macros cut short (514 um high, not 854). The edit session writes the core and the route session sets it.
+- The antenna rounds rewrote the guides of released clock nets (DRT-0218). The clock nets stay held through the rounds.
+- The router drops the regular wire of a special net. Sign-off found 1,270 nets without parasitics. The wire is now detached before the route and attached again after it.
+- Trunk nets left free over changed cells came back open (8 nets at sign-off). Trunk nets are always held, and a leaf net is left free only where its Metal1 or Metal2 shapes pass over a changed cell (5 nets).
+- The wire walker skips a wire's patches, so a signal was routed into a clock net's Metal3 patch (2 shorts, 9 spacing faults at sign-off). The patches are read from the DEF and held too.
+- The DEF carries no global connection rules, and the grid check of the whole run found 66,590 supply pins on no net. The route session gives the grid's rules again. The routing was unchanged (the DEF's nets section is identical).
+
+The round changed 16 cells (15 hold buffers and one resize) and 34 nets, and rerouted 457 signal nets near them. The route session took about 4 minutes at 8 threads, with no router violation and no antenna net after one diode round (6 diodes).
+
+.. list-table:: Bank, sign-off figures (``--only`` on run 33's database)
+   :header-rows: 1
+
+   * - Figure
+     - Run 31 (``6_final``)
+     - Run 33 (``7_eco``)
+   * - Setup WNS at slow
+     - +0.229 ns
+     - +0.276 ns
+   * - Hold WNS (worst corner)
+     - -0.023 ns
+     - +0.059 ns
+   * - Slew pins over 0.9 ns
+     - 9
+     - 0
+   * - Routing, LVS, antenna, parasitics, clocks
+     - pass
+     - pass
+   * - Cell area, utilization (flow)
+     - 415,552 um2, 50.4%
+     - 415,800 um2, 50.4%
+
+The views are now written from sign-off's extraction of the signed database (``parasitics_7_eco``) rather than from the flow's own, which had set the setup arcs of some inputs up to 0.19 ns lower (``wb_ready``) and 0.06 ns at ``rsp_credit``.
+
+Not done in run 33: DRC, the strict antenna deck and a ``[frozen]`` comparison. Run 34 is the bank rebuilt by ``make`` with this round and judged by a whole ``signoff run``.

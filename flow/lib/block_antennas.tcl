@@ -35,3 +35,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "block diodes: $block_diodes"
 detailed_placement
 global_connect
+
+# PORT BUFFERS FREED
+# The nets of the buffers at the ports are dont_touch from placement on, so that the placer leaves the buffers
+# at their pins. The antenna repair stops where such a net is due a diode (ODB-0373), so the nets are freed
+# here, once the cells are placed. Only legalization moves the buffers after this.
+set freed_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    incr freed_nets
+  }
+}
+puts "port buffer nets freed: $freed_nets"
