@@ -152,4 +152,17 @@ The round changed 16 cells (15 hold buffers and one resize) and 34 nets, and rer
 
 The views are now written from sign-off's extraction of the signed database (``parasitics_7_eco``) rather than from the flow's own, which had set the setup arcs of some inputs up to 0.19 ns lower (``wb_ready``) and 0.06 ns at ``rsp_credit``.
 
-Not done in run 33: DRC, the strict antenna deck and a ``[frozen]`` comparison. Run 34 is the bank rebuilt by ``make`` with this round and judged by a whole ``signoff run``.
+Not done in run 33: DRC, the strict antenna deck and a ``[frozen]`` comparison.
+
+Run 34 rebuilt the round by ``make`` on run 31's final database, with the supply rules in the route session, and wrote the views from ``parasitics_7_eco``. Its whole ``signoff run --record`` ended SIGNOFF PASS with 28 checks passed, DRC, LVS, routing, antenna, IR drop and mutants among them::
+
+    PASS  slack        42 of 42 items passed, 331 s
+    PASS  electrical   19 of 19 items passed, 331 s
+    PASS  drc          3 of 3 items passed, 803 s
+    SIGNOFF PASS l2c_bank: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+    setup/func/slow_1p08V_125C 0.27561 ns, u_data_low.g_1024.u_macro/A_DOUT[63] to u_rsp.capture[63]$_DFF_P_/D
+    hold/func/fast_1p32V_m40C 0.058953 ns, u_pipe.tag_word[33]$_DFFE_PP_/Q to u_tag.g_256.u_macro/A_DIN[33]
+    slew/func/typ_1p20V_25C 111.67 ps (at most 150), 0 of 3983 pins over
+
+The views of run 34 are bit-identical to those written before the supply rules were added, since the routing did not change. Not run on run 34: the strict antenna deck and a ``[frozen]`` comparison (the configuration freezes nothing).

@@ -336,3 +336,23 @@ Each row is one run of the flow that decided something, in order. Setup is at th
      - 0
      - 622,270
      - Antennas at global route, port buffers and tie cells
+   * - 33
+     - ``l2c_bank``
+     - ECO on run 31 with the routed clock nets held (trials in a separate build), ``signoff run --only`` on the last
+     - +0.276
+     - 0
+     - +0.059 (fast)
+     - 0
+     - 0 (router)
+     - 415,800
+     - Bank ECO stage
+   * - 34
+     - ``l2c_bank``
+     - ECO round and views by ``make`` on run 31's final database, ``signoff run --record``: SIGNOFF PASS
+     - +0.276
+     - 0
+     - +0.193 / +0.059
+     - 0
+     - 0
+     - 416,360
+     - Bank ECO stage
