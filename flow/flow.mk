@@ -132,7 +132,7 @@ endef
 
 # The signed bank is the ECO's database. Its views are written from the sign-off extraction of that database.
 BANK_SIGNED := 7_eco
-TOP_SIGNED := 7_eco
+TOP_SIGNED := 8_eco
 $(eval $(call eco_round,$(BANK),l2c_bank,6_final,7_eco,BANK_SETTINGS,BANK_STREAM))
 
 bank-eco: $(BANK)/7_eco.gds
@@ -212,9 +212,11 @@ $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP
 		--congestion $(TOP)/reports/5_1_grt.congestion.rpt,$(TOP)/reports/6_final.layout.png)
 
 TOP_STREAM = $(BANK_STREAM) --lef $(BANK)/views/l2c_bank.lef --gds $(BANK)/$(BANK_SIGNED).gds
+# A second round at the top resizes the cells that the first one added, whose new nets had no extraction then.
 $(eval $(call eco_round,$(TOP),l2c,6_final,7_eco,TOP_SETTINGS,TOP_STREAM))
+$(eval $(call eco_round,$(TOP),l2c,7_eco,8_eco,TOP_SETTINGS,TOP_STREAM))
 
-top-eco: $(TOP)/7_eco.gds
+top-eco: $(TOP)/$(TOP_SIGNED).gds
 top-cts: $(TOP)/4_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_route.odb
