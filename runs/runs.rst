@@ -356,3 +356,23 @@ Each row is one run of the flow that decided something, in order. Setup is at th
      - 0
      - 416,360
      - Bank ECO stage
+   * - 35
+     - ``l2c``
+     - whole chain by ``make`` on the views of run 34, first ECO round (``7_eco``)
+     - -0.850 (sign-off's extraction)
+     -
+     - +0.020 (fast)
+     - 0
+     - 0 (router)
+     - 627,189
+     - Top ECO rounds
+   * - 36
+     - ``l2c``
+     - second ECO round (``8_eco``), ``signoff run`` (DRC, LVS, IR not finished)
+     - +0.046
+     - 0
+     - +0.221 / +0.072
+     - 0
+     - 0 (router)
+     - 627,296
+     - Top ECO rounds
