@@ -368,7 +368,7 @@ Each row is one run of the flow that decided something, in order. Setup is at th
      - Top ECO rounds
    * - 36
      - ``l2c``
-     - second ECO round (``8_eco``), ``signoff run`` (DRC, LVS, IR not finished)
+     - second ECO round (``8_eco``), ``signoff run --record``: 14 slew pins open, DRC and LVS clean
      - +0.046
      - 0
      - +0.221 / +0.072

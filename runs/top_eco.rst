@@ -42,4 +42,4 @@ Round two (``8_eco``) repaired on sign-off's extraction of ``7_eco``. It resized
 
 The 14 slew pins are on the nets of buffers that the rounds added (``load_slew3``, ``wire1``, ``load_slew2``) and of diodes beside them. The same cause as in round one remains: a buffer that the repair adds has no extraction of its net in that session. The next change is to estimate the new nets after the repair and repair them again before the hand-over, or a third round.
 
-Not finished when this record was written: DRC, LVS and IR drop of the whole run on ``8_eco``, and the run's record line in ``runs/signoff.csv``, which still holds run 32's figures for the top. The strict antenna deck and a ``[frozen]`` comparison were not run.
+The whole run also passed DRC (3,565 s), LVS, IR drop and levels, and wrote its figures to ``runs/signoff.csv``. It ended ``SIGNOFF FAIL l2c (not signed off): 26 passed; failed: antenna, slack, clocks; open: electrical``, because it read the pending rows of run 32 for antenna, slack and clocks, under which nothing failed any more. Those rows were removed after the run. The strict antenna deck and a ``[frozen]`` comparison were not run.

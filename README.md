@@ -13,7 +13,7 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 The design is **not signed off** as a whole. The bank is signed off. Both levels go from RTL to GDS with `make`, each with an ECO round on its routed database that repairs on sign-off's extraction and routes with the clock nets held ([runs/bank_eco.rst](runs/bank_eco.rst)).
 
 - The bank (`l2c_bank`, run 34) ends **SIGNOFF PASS** with 28 checks passed in a whole `signoff run --record`: setup +0.276 ns, hold +0.059 ns, no slew or clock slew miss, DRC, LVS, antennas, routing, equivalence, gate-level simulation, crossings, mutants, the grid and IR drop (0.038%). The routed bank holds 50.4% against 52 +- 2%.
-- The top (`l2c`, run 36) is built by `make` on the views of bank run 34 and closed by two ECO rounds ([runs/top_eco.rst](runs/top_eco.rst)). In its `signoff run`, slack (setup +0.046 ns, hold +0.072 ns), the clock checks, antennas, routing, equivalence, gate-level simulation, crossings, mutants and the grid pass. Open are 14 slew pins (worst 1.343 ns) on nets of buffers that the ECO rounds added. DRC, LVS and IR drop of that run had not finished when this was written, so the top's last DRC and LVS result is run 32's.
+- The top (`l2c`, run 36) is built by `make` on the views of bank run 34 and closed by two ECO rounds ([runs/top_eco.rst](runs/top_eco.rst)). In its `signoff run`, slack (setup +0.046 ns, hold +0.072 ns), the clock checks, antennas, routing, equivalence, gate-level simulation, crossings, mutants and the grid pass. DRC (59 minutes), LVS, IR drop and levels pass too. Open are 14 slew pins (worst 1.343 ns) on nets of buffers that the ECO rounds added. The run's verdict was SIGNOFF FAIL, since it read three pending rows (antenna, slack, clocks) under which nothing failed any more; they were removed after it.
 - The RTL is frozen at commit f6ac244 (below).
 
 Every open item stands in [signoff/pending](signoff/pending), and the runs are in [runs/runs.rst](runs/runs.rst). `runs/signoff.csv` holds the figures that `signoff run --record` wrote for both levels.
@@ -38,7 +38,7 @@ Each figure names where it comes from: a bench run of `signoff run signoff/l2c.t
 | Signal transition | at most 0.9 ns | bank none over; top 14 pins over, worst 1.343 ns (open) | run 34, run 36 |
 | Clock trunks on Metal4 and Metal5 at double width and spacing | no segment outside the rule | bank 1,076 and top 1,514 segments outside Metal4 and Metal5 (open) | `make trunk-rule`, run 34, run 36 |
 | Bank outline and utilization | 2:1, 52% | 1,703.04 x 855.12 um, 50.4% routed | run 34, `make utilization` |
-| DRC, LVS | clean | bank: no DRC marker, LVS clean (run 34); top: no DRC marker in 69 minutes, LVS clean, with the banks checked by their own run, on run 32 (not yet read on run 36) | run 34, run 32 |
+| DRC, LVS | clean | bank: no DRC marker, LVS clean (run 34); top: no DRC marker in 59 minutes, LVS clean, with the banks checked by their own run | run 34, run 36 |
 | Antennas | clean | bank clean (run 34); top clean (run 36) | run 34, run 36 |
 | Top outline | 3:2, banks 2x2 around a spine | 4,088.16 x 2,725.38 um | run 32 |
 | Plain channel between banks | at most 40 um | 40 um | `flow/l2c/floorplan.tcl` |
