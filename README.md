@@ -43,7 +43,7 @@ Each figure names where it comes from: a bench run of `signoff run signoff/l2c.t
 | Top outline | 3:2, banks 2x2 around a spine | 4,088.16 x 2,725.38 um | run 32 |
 | Plain channel between banks | at most 40 um | 40 um | `flow/l2c/floorplan.tcl` |
 | Pin sides | cores 0 and 1 west, 2 and 3 east, the rest south | placed so; checked by script for the bank only | `make check-floorplan` |
-| Static IR drop | 3% per rail, 1.5% a level | bank 0.038% at 13.6 mW on the workload (run 34); top 0.026% on run 32, an estimate, since the banks' power comes from their Liberty views | run 31, run 32 |
+| Static IR drop | 3% per rail, 1.5% a level | bank 0.038% at 13.6 mW on the workload (run 34); top 0.029% (run 36), an estimate, since the banks' power comes from their Liberty views | run 34, run 36 |
 | Scan | full scan, 20 chains, shift at 25 MHz | 20 chains, 20,203 flops, each shifted through, on both levels' final netlists (runs 34 and 36) | `make scan-shift` |
 | Cells | bank 15,000, top 14,000, 74,000 placed | bank 12,763 and top 18,225 at synthesis, 69,277 in all | run 2 |
 | SRAM macros | 13 | 13 | |
