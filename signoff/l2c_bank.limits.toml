@@ -23,3 +23,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40
 uncertainty_ns = [0.05, 0.3]
+
+# Bank outline at 52% standard-cell utilization of the die less its three macros (routed).
+[[goal]]
+figure = "die_area_um2"
+max = 1432000

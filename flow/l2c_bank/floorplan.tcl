@@ -15,7 +15,8 @@ foreach inst [$db_block getInsts] {
 set core_area [expr {$macro_area + $cell_area * $area_growth / $utilization}]
 set site_width 0.48
 set row_height 3.78
-set height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
+# The height is rounded to the nearest row, since a row more would put the die over its area goal.
+set height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
 set width [expr {ceil($height * $aspect_ratio / $site_width) * $site_width}]
 
 # The two data macros side by side set the narrowest outline.

@@ -10,9 +10,9 @@ set block_libs {slow {} typical {} fast {}}
 # FLOORPLAN
 set aspect_ratio 2.0
 set utilization 0.52
-# The routed cells of run 26 took 1.28 times the synthesized area. Repair on the fitted wire estimates and about
-# 2,200 hold cells add more than the placement repair and the clock tree.
-set area_growth 1.28
+# The routed cells of run 34 (416,359 um2) took 1.26 times its synthesized and scan-replaced area (330,460 um2).
+# Repair on the fitted wire estimates and about 2,200 hold cells add more than the placement repair and the tree.
+set area_growth 1.26
 set macro_halo 10.0
 # Between the tag and data pin rows. Wires from the compare and capture logic leave it sideways around the tag
 # macro, so it is held a little above the planned 100 um.
