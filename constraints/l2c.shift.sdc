@@ -16,8 +16,9 @@ set_max_fanout 8 [current_design]
 # DRIVERS AND LOADS
 set clock_ports [get_ports {clk_core clk_reg}]
 set data_inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X $clock_ports
+# The timing model is written without driving cells, since it would count them into every arc.
 if {![info exists ::env(TIMING_MODEL)]} {
+  set_driving_cell -lib_cell sg13g2_buf_8 -pin X $clock_ports
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
 }
 set_load 0.010 [get_ports {core*_req_ready core*_rsp_valid core*_rsp_data* core*_rsp_id* core*_snp_valid core*_snp_addr*}]

@@ -82,15 +82,20 @@ $(BANK)/4_cts.odb: $(BANK)/stamps/4_cts
 	$(call run_stage,BLOCK=l2c_bank $(BANK_OPENROAD) flow/lib/cts.tcl,$@)
 
 $(BANK)/stamps/5_1_grt: $(BANK)/4_cts.odb FORCE
-	@$(STAMP) $@ $(BANK)/4_cts.odb flow/lib/grt.tcl $(BANK_SETTINGS) $(FLOW_COMMON)
+	@$(STAMP) $@ $(BANK)/4_cts.odb flow/lib/grt.tcl flow/lib/block_antennas.tcl $(BANK_SETTINGS) $(FLOW_COMMON)
 
 $(BANK)/5_1_grt.odb: $(BANK)/stamps/5_1_grt
 	$(call run_stage,BLOCK=l2c_bank $(BANK_OPENROAD) flow/lib/grt.tcl,$@)
 
+# The trunks route alone first and are then held while every other net routes (runs/trunk_first_route.rst).
+ROUTE_FILES := flow/lib/route_trunks.tcl flow/lib/route.tcl flow/lib/def_session.tcl flow/lib/eco.tcl flow/lib/clock.tcl \
+	flow/lib/guides.tcl
+
 $(BANK)/stamps/5_route: $(BANK)/5_1_grt.odb FORCE
-	@$(STAMP) $@ $(BANK)/5_1_grt.odb flow/lib/route.tcl flow/lib/clock.tcl flow/lib/guides.tcl $(BANK_SETTINGS) $(FLOW_COMMON)
+	@$(STAMP) $@ $(BANK)/5_1_grt.odb $(ROUTE_FILES) $(BANK_SETTINGS) $(FLOW_COMMON)
 
 $(BANK)/5_route.odb: $(BANK)/stamps/5_route
+	$(call run_stage,BLOCK=l2c_bank $(BANK_OPENROAD) flow/lib/route_trunks.tcl,$(BANK)/5_0_trunks.odb)
 	$(call run_stage,BLOCK=l2c_bank $(BANK_OPENROAD) flow/lib/route.tcl,$@)
 
 $(BANK)/stamps/6_final: $(BANK)/5_route.odb FORCE
@@ -119,7 +124,8 @@ ECO_FILES = $(foreach ext,odb def v spef gds,$(1)/$(2).$(ext))
 # The seventh argument names the edit script, flow/lib/eco_repair.tcl unless given.
 define eco_round
 $(1)/stamps/$(4): $(1)/$(3).odb FORCE
-	@$$(STAMP) $$@ $(1)/$(3).odb $(1)/$(3).gds $(or $(7),flow/lib/eco_repair.tcl) flow/lib/eco_route.tcl flow/lib/eco.tcl \
+	@$$(STAMP) $$@ $(1)/$(3).odb $(1)/$(3).gds $(or $(7),flow/lib/eco_repair.tcl) flow/lib/eco_session.tcl flow/lib/eco_handover.tcl \
+		flow/lib/eco_route.tcl flow/lib/def_session.tcl flow/lib/eco.tcl \
 		scripts/stream_gds.py --text signoff/$(2).toml --ignore '^stage = ' $$($(5)) $$(FLOW_COMMON)
 
 $(call ECO_FILES,$(1),$(4)) &: $(1)/stamps/$(4)
@@ -134,7 +140,7 @@ endef
 
 # The signed bank is the ECO's database. Its views are written from the sign-off extraction of that database.
 BANK_SIGNED := 7_eco
-TOP_SIGNED := 10_eco
+TOP_SIGNED := 7_eco
 $(eval $(call eco_round,$(BANK),l2c_bank,6_final,7_eco,BANK_SETTINGS,BANK_STREAM))
 
 bank-eco: $(BANK)/7_eco.gds
@@ -205,9 +211,10 @@ $(TOP)/5_1_grt.odb: $(TOP)/stamps/5_1_grt
 	$(call run_stage,BLOCK=l2c $(TOP_OPENROAD) flow/lib/grt.tcl,$@)
 
 $(TOP)/stamps/5_route: $(TOP)/5_1_grt.odb FORCE
-	@$(STAMP) $@ $(TOP)/5_1_grt.odb flow/lib/route.tcl flow/lib/clock.tcl $(TOP_SETTINGS) $(FLOW_COMMON)
+	@$(STAMP) $@ $(TOP)/5_1_grt.odb $(ROUTE_FILES) $(TOP_SETTINGS) $(FLOW_COMMON)
 
 $(TOP)/5_route.odb: $(TOP)/stamps/5_route
+	$(call run_stage,BLOCK=l2c $(TOP_ROUTE_OPENROAD) flow/lib/route_trunks.tcl,$(TOP)/5_0_trunks.odb)
 	$(call run_stage,BLOCK=l2c $(TOP_ROUTE_OPENROAD) flow/lib/route.tcl,$@)
 
 $(TOP)/stamps/6_final: $(TOP)/5_route.odb $(BANK)/$(BANK_SIGNED).gds FORCE
@@ -220,12 +227,7 @@ $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP
 		--congestion $(TOP)/reports/5_1_grt.congestion.rpt,$(TOP)/reports/6_final.layout.png)
 
 TOP_STREAM = $(BANK_STREAM) --lef $(BANK)/views/l2c_bank.lef --gds $(BANK)/$(BANK_SIGNED).gds
-# Each later round at the top resizes the cells that the round before added, whose new nets had no extraction then.
 $(eval $(call eco_round,$(TOP),l2c,6_final,7_eco,TOP_SETTINGS,TOP_STREAM))
-$(eval $(call eco_round,$(TOP),l2c,7_eco,8_eco,TOP_SETTINGS,TOP_STREAM))
-$(eval $(call eco_round,$(TOP),l2c,8_eco,9_eco,TOP_SETTINGS,TOP_STREAM))
-# The last round only upsizes the drivers of slew misses that the repair rounds left on sign-off's extraction.
-$(eval $(call eco_round,$(TOP),l2c,9_eco,10_eco,TOP_SETTINGS,TOP_STREAM,flow/lib/eco_upsize.tcl))
 
 top-eco: $(TOP)/$(TOP_SIGNED).gds
 top-cts: $(TOP)/4_cts.odb

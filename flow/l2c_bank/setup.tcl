@@ -71,5 +71,7 @@ set route_allow_congestion 0
 set repair_before_route 0
 set repair_rounds 3
 set antenna_iterations 5
+# The top's wires reach the input pins, so each gate behind one gets a diode before global routing.
+set antenna_port_inputs 1
 # Rounds of antenna repair and rerouting after the detailed route.
 set route_antenna_rounds 3

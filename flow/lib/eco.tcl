@@ -195,16 +195,34 @@ proc cell_boxes {names halo} {
   return $boxes
 }
 
-# The detailed router reads a special box as a path and extends it by half its width at both ends, so the
-# copy is shortened by as much.
-proc special_box {swire layer x0 y0 x1 y1} {
+# The detailed router reads a special box as a path along its direction and extends it by half its width at
+# both ends, so the copy is shortened by as much and carries its direction, which a short stub would lose. A
+# trunk's copy is widened by the spacing that its rule adds, since the router keeps only the layer's spacing
+# to a special wire.
+proc special_box {swire layer x0 y0 x1 y1 {margin 0}} {
   if {$x1 - $x0 >= $y1 - $y0} {
     set half [expr {($y1 - $y0) / 2}]
-    odb::dbSBox_create $swire $layer [expr {$x0 + $half}] $y0 [expr {$x1 - $half}] $y1 NONE
+    odb::dbSBox_create $swire $layer [expr {$x0 + $half}] [expr {$y0 - $margin}] [expr {$x1 - $half}] [expr {$y1 + $margin}] \
+      NONE $::sbox_horizontal
   } else {
     set half [expr {($x1 - $x0) / 2}]
-    odb::dbSBox_create $swire $layer $x0 [expr {$y0 + $half}] $x1 [expr {$y1 - $half}] NONE
+    odb::dbSBox_create $swire $layer [expr {$x0 - $margin}] [expr {$y0 + $half}] [expr {$x1 + $margin}] [expr {$y1 - $half}] \
+      NONE $::sbox_vertical
   }
+}
+set sbox_horizontal 1
+set sbox_vertical 2
+
+proc rule_margin {net layer} {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} {
+    return 0
+  }
+  set layer_rule [$rule getLayerRule $layer]
+  if {$layer_rule eq "NULL"} {
+    return 0
+  }
+  return [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
 }
 
 # The wire path walker leaves out a wire's patches (RECT), so they are read from the DEF that the session read.
@@ -257,16 +275,26 @@ proc hold_wires {nets {patches {}}} {
             set via [$shape getVia]
           }
           odb::dbSBox_create $swire $via $x $y NONE
+          foreach pad [$via getBoxes] {
+            set layer [$pad getTechLayer]
+            set margin [rule_margin $net $layer]
+            if {$margin > 0} {
+              special_box $swire $layer [expr {$x + [$pad xMin]}] [expr {$y + [$pad yMin]}] \
+                [expr {$x + [$pad xMax]}] [expr {$y + [$pad yMax]}] $margin
+            }
+          }
         } else {
-          special_box $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+          set layer [$shape getTechLayer]
+          special_box $swire $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [rule_margin $net $layer]
         }
         incr shapes
       }
     }
     if {[dict exists $patches [$net getName]]} {
       foreach patch [dict get $patches [$net getName]] {
-        lassign $patch layer x0 y0 x1 y1
-        special_box $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1
+        lassign $patch layer_name x0 y0 x1 y1
+        set layer [$tech findLayer $layer_name]
+        special_box $swire $layer $x0 $y0 $x1 $y1 [rule_margin $net $layer]
         incr shapes
       }
     }

@@ -2,31 +2,11 @@ source flow/lib/common.tcl
 source flow/lib/eco.tcl
 set to $::env(ECO_TO)
 
-# DESIGN FROM THE DEF
-set roles {slow typical fast}
-set ::clock_tree_built 1
-define_corners {*}$roles
-read_libraries $roles
-read_physical
-read_def $out/${to}_edit.def
-# A design read from the DEF takes its core from the rows, which the macros cut short.
-set core_file [open $out/${to}_edit.core]
-[ord::get_db_block] setCoreArea [odb::new_Rect {*}[read $core_file]]
-close $core_file
-read_sdc constraints/$block.func.sdc
-source flow/lib/parasitics.tcl
-apply_dont_use
-
-# SUPPLY CONNECTIONS
-# The DEF carries no global connection rules, so the grid's are given again for the cells that the ECO adds.
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
-puts "ECO guides: [read_net_guides $out/${to}_edit.guides]"
-set_routing_layers -signal $signal_layers -clock $trunk_layer_range
+set session_roles {slow typical fast}
+set session_def $out/${to}_edit.def
+set session_core $out/${to}_edit.core
+set session_guides $out/${to}_edit.guides
+source flow/lib/def_session.tcl
 
 # DETAILED ROUTE
 set cells_file [open $out/${to}_edit.cells]

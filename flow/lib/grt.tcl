@@ -19,10 +19,8 @@ foreach {layers adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 
-# PROTECTION OF BLOCK PINS
-if {[info exists antenna_block_inputs] && $antenna_block_inputs} {
-  source flow/lib/block_antennas.tcl
-}
+# DIODES AT PINS
+source flow/lib/block_antennas.tcl
 
 # REPAIR BEFORE ROUTING
 # A block whose incremental routes are too slow for repair rounds is repaired once on placement parasitics.

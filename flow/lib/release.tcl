@@ -6,14 +6,7 @@ file mkdir $out/views $out/release
 # One corner for each session, as for the bank's views, on sign-off's extraction of the signed database.
 set stage $::env(STAGE)
 
-# The top's constraints keep the clock ports' driving cell for the model, which then counts its delay into every
-# arc (0.10 to 0.18 ns at slow). Every driving cell is ignored while the constraints are read, as the bank's own
-# constraints do, because a change to the top's constraints reruns every stage of the top.
-rename set_driving_cell constraint_driving_cell
-proc set_driving_cell {args} {}
 open_stage $out/$stage.odb $role 1
-rename set_driving_cell {}
-rename constraint_driving_cell set_driving_cell
 
 read_spef $::env(VIEW_PARASITICS)/$kit_corner($role).spef
 
