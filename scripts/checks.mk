@@ -145,3 +145,20 @@ flat-timing:
 strict-antenna:
 	$(PYTHON) scripts/check_strict_antenna.py --gds $(CHECK_TOP)/$(TOP_SIGNED).gds --top l2c --work $(CHECKS)/strict_antenna \
 		--out $(CHECKS)/strict_antenna.txt
+
+# FLOORPLAN OF THE TOP
+# The top's placed database against the specification's floorplan. The bank's own check runs in CI from the flow.
+.PHONY: check-floorplan-top check-floorplan-top-fails
+
+own-checks: check-floorplan-top check-floorplan-top-fails
+
+check-floorplan-top:
+	$(PYTHON) scripts/check_floorplan.py --block l2c --database $(CHECK_TOP)/3_place.odb --lef $(CHECK_BANK)/views/l2c_bank.lef
+
+# The plan as the specification draws it must pass, and the same plan with one core 2 pin on the west side must not.
+check-floorplan-top-fails:
+	$(PYTHON) scripts/check_floorplan.py --block l2c --def tests/cases/floorplan_top_plan/l2c.def \
+		--lef tests/cases/floorplan_top_plan/l2c_bank.lef
+	$(call expect_failure,$(PYTHON) scripts/check_floorplan.py --block l2c --def tests/cases/floorplan_top_wrong_side/l2c.def \
+		--lef tests/cases/floorplan_top_wrong_side/l2c_bank.lef,check-floorplan-top-fails,pin core2_snp_valid (core 2) is on the west side)
+	@echo "check-floorplan-top-fails: the core 2 pin on the west side was rejected as expected"

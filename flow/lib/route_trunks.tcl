@@ -32,6 +32,10 @@ foreach net [[ord::get_db_block] getNets] {
   lappend others $net
 }
 puts "trunk nets routed alone: [llength $trunks], other nets set aside: [llength $others]"
+
+# The router takes its layer range from here, so the trunks reach their pins by via stacks over the pins and
+# leave no Metal2 or Metal3 wire that would block a neighbour's pin access later.
+set_routing_layers -signal $trunk_layer_range -clock $trunk_layer_range
 set violations $out/reports/5_0_trunks.drc.rpt
 detailed_route -output_drc $violations -verbose 1
 set router_violations [drt::detailed_route_num_drvs]
