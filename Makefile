@@ -28,16 +28,17 @@ ci: bench mutants ci-flow check-floorplan-top-fails early
 # make -j2 signoff. Every check runs even after one has failed: each level's verdict is kept in a file and
 # read after the own checks. The release reads what the flow has built, so it waits for both levels.
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_CORES ?= 8
+BANK_SIGNOFF_CORES ?= 8
+TOP_SIGNOFF_CORES ?= 13
 .PHONY: signoff-bank signoff-top
 
 signoff-bank: bank-eco bank-views
 	@mkdir -p build/signoff
-	signoff run signoff/l2c_bank.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES); echo $$? > build/signoff/l2c_bank.status
+	signoff run signoff/l2c_bank.toml $(SIGNOFF_FLAGS) -j $(BANK_SIGNOFF_CORES); echo $$? > build/signoff/l2c_bank.status
 
 signoff-top: top-eco
 	@mkdir -p build/signoff
-	signoff run signoff/l2c.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES); echo $$? > build/signoff/l2c.status
+	signoff run signoff/l2c.toml $(SIGNOFF_FLAGS) -j $(TOP_SIGNOFF_CORES); echo $$? > build/signoff/l2c.status
 
 signoff: signoff-bank signoff-top .WAIT release
 	status=0; \

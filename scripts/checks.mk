@@ -11,10 +11,10 @@ CHECK_TOP := build/l2c
 
 .PHONY: own-checks reset-x reset-x-fails scan-shift scan-shift-bank scan-shift-top scan-shift-fails \
 	insertion-delay insertion-delay-bank insertion-delay-top trunk-rule trunk-rule-fails utilization utilization-fails flat-timing \
-	strict-antenna
+	strict-antenna strict-antenna-fails
 
 own-checks: reset-x reset-x-fails scan-shift scan-shift-fails insertion-delay trunk-rule trunk-rule-fails \
-	utilization utilization-fails flat-timing strict-antenna
+	utilization utilization-fails flat-timing strict-antenna strict-antenna-fails
 
 # Run a check on a bad input, and pass only if it fails with the expected message.
 define expect_failure
@@ -141,10 +141,37 @@ flat-timing:
 
 # STRICT-ANTENNA
 # The top's GDS, banks included, through a copy of the kit's antenna deck that gives no credit for a diode joined
-# only by a higher metal. It takes about 25 minutes.
-strict-antenna:
+# only by a higher metal. It takes about 25 minutes. Each marker over the limit is traced through the routed DEF
+# files of both levels to its cell and input nets.
+# The check reruns only when its inputs' contents change, so that it can run beside the top's sign-off.
+$(CHECKS)/stamps/strict_antenna: FORCE
+	@$(STAMP) $@ $(CHECK_TOP)/$(TOP_SIGNED).gds $(CHECK_TOP)/$(TOP_SIGNED).def $(CHECK_BANK)/$(BANK_SIGNED).def \
+		scripts/check_strict_antenna.py
+
+$(CHECKS)/strict_antenna.status: $(CHECKS)/stamps/strict_antenna
 	$(PYTHON) scripts/check_strict_antenna.py --gds $(CHECK_TOP)/$(TOP_SIGNED).gds --top l2c --work $(CHECKS)/strict_antenna \
-		--out $(CHECKS)/strict_antenna.txt
+		--def $(CHECK_TOP)/$(TOP_SIGNED).def --block l2c_bank=$(CHECK_BANK)/$(BANK_SIGNED).def --threads 4 \
+		--out $(CHECKS)/strict_antenna.txt; echo $$? > $@
+
+strict-antenna: $(CHECKS)/strict_antenna.status
+	@cat $(CHECKS)/strict_antenna.txt
+	@test "$$(cat $<)" = 0
+
+# A 1 mm Metal2 wire on an inverter input, with a diode that only Metal3 joins, passes the kit's deck and must fail
+# the strict copy, with all 12 markers traced into the turned block to the inverter. The case's GDS is drawn from
+# the kit's cells at run time.
+STRICT_ANTENNA_CASE := tests/cases/strict_antenna_long_wire
+
+strict-antenna-fails:
+	@mkdir -p $(CHECKS)/strict_antenna_fails
+	$(PYTHON) $(STRICT_ANTENNA_CASE)/long_wire.py --out $(CHECKS)/strict_antenna_fails/long_wire.gds
+	$(call expect_failure,$(PYTHON) scripts/check_strict_antenna.py --gds $(CHECKS)/strict_antenna_fails/long_wire.gds \
+		--top long_wire --def $(STRICT_ANTENNA_CASE)/long_wire.def \
+		--block long_wire_block=$(STRICT_ANTENNA_CASE)/long_wire_block.def --threads 2 \
+		--work $(CHECKS)/strict_antenna_fails --out $(CHECKS)/strict_antenna_fails.txt,strict-antenna-fails,strict-antenna: FAIL 12 markers over a ratio of 220)
+	@test "$$(grep -cF 'u_block/u_inverter (sg13g2_inv_1) A=long_wire at' $(CHECKS)/strict_antenna_fails.txt)" = 12 \
+		|| { cat $(CHECKS)/strict_antenna_fails.txt; echo "strict-antenna-fails: the markers were not traced to the inverter"; exit 1; }
+	@echo "strict-antenna-fails: the long wire was rejected and traced to its inverter as expected"
 
 # FLOORPLAN OF THE TOP
 # The top's placed database against the specification's floorplan. The bank's own check runs in CI from the flow.
