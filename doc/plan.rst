@@ -339,6 +339,8 @@ Bank
 
 The outline is a 2:1 rectangle at 52% utilization, which we define as the placed standard-cell area (no fill or decap) over the core area less the macro area, measured on the routed bank. The macros set a floor. Every macro is 784.48 um wide, and the two data macros side by side need 1,569 um, so no 2:1 bank is smaller than 1,569 x 785 um. At 52% that outline needs at least 317,000 um2 of standard cells. We expect about 370,000 um2 after the clock tree and repair, which gives about 1,630 x 815 um.
 
+The floorplan sizes the outline from the synthesized area. Run 34 synthesized and scan-replaced 330,460 um2 of cells and routed 416,359 um2, a growth of 1.26, which the floorplan takes as ``area_growth``. The bank's area goal of 1,432,000 um2 for the die then holds 223 rows, so the core's height is rounded to the nearest row. The die is 1,688.16 x 847.56 um (1,430,817 um2).
+
 With the spine to the bank's south:
 
 - The two 1024x64 macros (784 x 336 um, pins on their lower edge on Metal2) sit flush with the north edge side by side, pins facing south, bits ``[63:0]`` on the west.
