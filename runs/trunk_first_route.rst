@@ -55,4 +55,14 @@ The trunk check, run with antenna diodes passed over as it now does, reads 402 t
 
     trunk-rule: pass, 400 trunk nets on Metal4 and Metal5 at 0.4 um width and 0.42 um spacing
 
-Not done: the two sessions are not yet stages of the flow, and the trial's database has had no ECO round, fill, DRC or sign-off. The signal route found more than twice the antenna nets of the stock route (65 against 27) and repaired them all, for a reason we have not looked into. Adopting it reroutes the bank and so rebuilds the whole top.
+The trial's database had no ECO round, fill, DRC or sign-off. Its signal route found more than twice the antenna nets of the stock route (65 against 27) and repaired them all, for a reason we have not looked into.
+
+In the flow
+-----------
+
+The two sessions are now the route stage of both levels (``flow/lib/route_trunks.tcl`` and ``flow/lib/route.tcl``), and every ECO round holds the trunks the same way, widened by their rule's spacing.
+
+- The first ``make`` run of the bank's trunk session kept the signal layer range. Its trunks took 695 um of Metal2 and 4,060 um of Metal3 in the gcells where their pins lie, and the held stubs then blocked the pin access of neighbouring cells. The signal route stalled at 36 Metal2 shorts and 3 spacing findings for 13 iterations, and we stopped it.
+- The trunk session now sets the routing layers to Metal4 and Metal5 before its detailed route, as the trial did. The trunks then leave no wire on Metal2 or Metal3 (48,500 um on Metal4 and 92,026 um on Metal5), and the signal route converged to no violation.
+- A via of a held trunk is widened on Metal4 and Metal5 as well, since its pad carries the trunk's spacing there.
+
