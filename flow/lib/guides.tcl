@@ -37,11 +37,13 @@ proc guide_parts {guides} {
 # set, and the detailed router keeps to a guide's layer. Each such guide longer than a pin's own gcell is
 # moved up to the trunk layer of its direction. A Metal3 guide gets a Metal4 guide over the same gcells as well,
 # so that the lifted piece still joins the branches along it, and the gcells where pins reach it keep their
-# piece on the old layer. A net whose guides would fall apart keeps its own.
+# piece on the old layer. A guide above the clock layers, which the top's signal range reaches, moves down
+# whole to the clock layer of its direction. A net whose guides would fall apart keeps its own.
 proc lift_trunk_guides {names} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set above {Metal2 Metal4 Metal3 Metal5}
+  set below {TopMetal1 Metal4 TopMetal2 Metal5}
   set joint [$tech findLayer Metal4]
   set lifted 0
   set nets 0
@@ -58,12 +60,24 @@ proc lift_trunk_guides {names} {
     }
     set after {}
     set changes {}
+    set lowered 0
     foreach guide [$net getGuides] {
       set layer [$guide getLayer]
       set box [$guide getBox]
       set shape [list [$layer getRoutingLevel] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       set size [expr {min([$box dx], [$box dy])}]
       set length [expr {max([$box dx], [$box dy])}]
+      if {[dict exists $below [$layer getName]]} {
+        set target [$tech findLayer [dict get $below [$layer getName]]]
+        lassign $shape level x0 y0 x1 y1
+        lappend after [list [$target getRoutingLevel] $x0 $y0 $x1 $y1]
+        if {$target ne $joint} {
+          lappend after [list [$joint getRoutingLevel] $x0 $y0 $x1 $y1]
+        }
+        lappend changes [list $guide $target [list $x0 $y0 $x1 $y1] {} [$guide isCongested]]
+        set lowered 1
+        continue
+      }
       if {![dict exists $above [$layer getName]] || $length <= 1.5 * $size} {
         lappend after $shape
         continue
@@ -92,7 +106,8 @@ proc lift_trunk_guides {names} {
       lappend changes [list $guide $target [list $x0 $y0 $x1 $y1] $pieces [$guide isCongested]]
     }
     if {![llength $changes]} continue
-    if {[guide_parts $after] > [guide_parts $before]} {
+    # The router refuses a guide outside its layers, so a net with a guide above them is changed in any case.
+    if {!$lowered && [guide_parts $after] > [guide_parts $before]} {
       incr kept
       continue
     }
@@ -111,6 +126,17 @@ proc lift_trunk_guides {names} {
         odb::dbGuide_create $net $layer $via [odb::new_Rect {*}$piece] $congested
       }
       incr lifted
+    }
+    if {$lowered} {
+      foreach guide [$net getGuides] {
+        set via [$guide getViaLayer]
+        if {$via eq "NULL" || ![dict exists $below [$via getName]]} continue
+        set layer [$guide getLayer]
+        set box [$guide getBox]
+        set congested [$guide isCongested]
+        odb::dbGuide_destroy $guide
+        odb::dbGuide_create $net $layer [$tech findLayer [dict get $below [$via getName]]] $box $congested
+      }
     }
     incr nets
   }

@@ -1,0 +1,99 @@
+Closure rebuild
+===============
+
+Runs 41 and 42 are one ``make -j2 signoff`` of both levels from an empty ``build/``, on the outline, route and antenna changes below. The bank (run 41) is judged while the top (run 42) is built on its views. Run 43 is an upsize round on the bank, run outside the signed chain.
+
+Bank outline at its area goal
+-----------------------------
+
+The bank's die now has a goal of at most 1,432,000 um2, which is run 34's routed cell area at 52% of the core less the macros.
+
+- The floorplan takes ``area_growth`` from run 34, whose routed cells (416,359 um2) were 1.26 times its synthesized and scan-replaced area (330,460 um2). The plan derives it there.
+- At that growth the core needs 223.05 rows. The height was rounded up to whole rows, and a 224th row puts the die at 1,442,512 um2, so the height is now rounded to the nearest row.
+- The die is 1,688.16 x 847.56 um (1,430,817 um2). The routed bank reads 52.1% in the flow's report, with the 382 input diodes left out of the count.
+- The top follows the bank's abstract and is now 4,065.6 x 2,710.26 um.
+
+Trunks routed first
+-------------------
+
+The route stage of both levels is the two-session route of runs/trunk_first_route.rst. The trunks route alone on Metal4 and Metal5 and are then held, widened by their rule's spacing, while every other net routes. Its first ``make`` run kept the signal layer range in the trunk session and stalled, as that record says. With the clock layers as the range, the bank's trunks took 48,500 um on Metal4 and 92,026 um on Metal5 and nothing below, and the signal route ended with no violation and no antenna net.
+
+::
+
+    trunk route: router violations 0, antenna nets 0
+    held trunk nets: 412, 18455 shapes
+    trunk-rule: pass, 403 trunk nets on Metal4 and Metal5 at 0.4 um width and 0.42 um spacing
+
+The bank's ECO round holds every trunk as the route does. Its 20 changed cells moved no trunk pin, and the trunk rule passes on ``7_eco``.
+
+Antennas across the bank edge
+-----------------------------
+
+The top's wires reach gates inside the banks that the top's check cannot see. The bank now puts an ``sg13g2_antennanp`` beside each gate that an input port drives, before global routing, so that the router joins the two on the lowest metal. The bank has 382 such gates. The top keeps its diodes beside the banks' pins and beside each top gate that a bank output drives.
+
+The 66 markers of run 39 were read on a GDS that this machine no longer has, so they could not be traced to their nets. The strict check now traces each marker over the limit through both levels' routed DEF files to its cell and input nets, and its bad-input case (``make strict-antenna-fails``) shows both the failure and the trace. The check also found that KLayout writes each marker in the frame of the cell that holds it, so the coordinates given for run 39 were the bank's own.
+
+ECO round
+---------
+
+The repair in an ECO round sized the buffers it added with no estimate of their nets, so each top rebuild needed several rounds. The round now runs the placement estimate before it reads sign-off's extraction. The nets it keeps time on the extraction, and each net that it adds or changes is estimated before its cells are sized. Run before ``global_route -start_incremental``, the estimate stops the repair with EST-0104, so it follows it. On the bank the round's hold repair went from -0.064 ns to +0.023 ns in the session, and the top is built with one repair round.
+
+The session set-up of the repair and upsize rounds is one file (``flow/lib/eco_session.tcl``), and so is their hand-over (``flow/lib/eco_handover.tcl``). A design read from a DEF is set up by ``flow/lib/def_session.tcl`` for the route stage and the ECO route.
+
+Bank misses
+-----------
+
+Run 41 ends SIGNOFF FAIL on two items, both now in ``signoff/pending``.
+
+::
+
+    fail slew/func/slow_1p08V_125C: 9 pins over; worst _11358_/A1 0.9222 ns (at most 0.9), _11040_/A1 0.922 ns (at most 0.9)
+    fail slew/func/typ_1p20V_25C: 257.83 ps (at most 150), u_queue.g_entry[1].stored[149]$_DFF_P_/CLK; 11 of 3983 pins over
+
+- The nine slew pins are the loads of one net, driven by a ``sg13g2_buf_1`` with eight loads. The ECO round rerouted it beside its changes after sizing on the earlier extraction.
+- The clock pins sit on a gated leaf of ``u_queue.entry_clk[1]`` whose driver is a ``sg13g2_buf_4``. The tree stage sizes clock drivers on a trial route, and nothing sizes them after the detailed route.
+
+Run 43 tried an upsize round on ``7_eco`` (``make build/l2c_bank/8_eco.gds``) that also upsizes the driver of each clock net over the tree's 0.20 ns at slow. It fixed the nine slew pins, but its clock rule upsized two drivers of ``clk_core_regs`` and not the leaf above, which still read 251.07 ps. The two drivers moved their trunks' pins, the round routed those trunks with the signal layers, and the trunk rule then found 57 segments off Metal4 and Metal5. Hold at the tag SRAM fell to -0.039 ns. The bank stays signed at ``7_eco``.
+
+Results
+-------
+
+.. list-table:: Bank, sign-off's figures
+   :header-rows: 1
+
+   * - Figure
+     - Run 34
+     - Run 41
+   * - Die
+     - 1,703.04 x 855.12 um
+     - 1,688.16 x 847.56 um, goal passes
+   * - Routed utilization
+     - 50.4%
+     - 52.1% (flow's report)
+   * - Setup / hold WNS
+     - +0.276 / +0.059 ns
+     - +0.191 / +0.079 ns
+   * - Signal slew pins over 0.9 ns
+     - 0
+     - 9 (one net)
+   * - Clock pins over 150 ps at typical
+     - 0
+     - 11
+   * - Trunk segments off Metal4 and Metal5
+     - 1,104 (10 too close)
+     - 0
+   * - DRC, LVS, antennas
+     - clean
+     - clean (DRC in 1,023 s)
+   * - IR drop
+     - 0.038%
+     - 0.03%
+   * - Power on the workload
+     - 13.6 mW
+     - 13.651 mW
+
+Not run or not checked
+----------------------
+
+- The strict antenna check's figures for the top are in the top's section of this record once it has run.
+- The bank's input diodes are joined where the router chooses. We did not check that each joins its gate on Metal1 or Metal2.
