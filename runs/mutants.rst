@@ -30,7 +30,7 @@ The sign-off command's mutant check draws 30 mutants over all modules and 20 mor
 
 The last two are equivalent by the reasoning given. The command's own proof did not decide them within its time, so they stay survivors in its report.
 
-Last run: ``signoff run signoff/l2c.toml --only mutants -j 4`` after the reset cases of the bank draw below, 30 of 30 and 18 of 20 caught, 205 s.
+Last run: ``signoff run signoff/l2c.toml --only mutants -j 4`` after the walker cases of the bank draw below, 30 of 30 and 18 of 20 caught, 218 s, with the same two survivors.
 
 Bank draw
 ---------
@@ -80,34 +80,7 @@ Each new check was seen to fail on a fault planted in a scratch copy of the RTL,
 
 The check that the sweep reaches both sides of the first AR failed on its first version, which read lines the previous offset had left in the cache (``reset before the first AR at 16 of 16 offsets``).
 
-Survivors
-~~~~~~~~~
-
-The new case catches none of the four. Each is answered by the reasoning below, since none changes what the top's ports show.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mutant
-     - Rule it would break
-     - Why no port shows it
-   * - 19, ``bank_walker.sv:139``
-     - a request to the set under the walker waits until the walker has finished that set
-     - The lock then covers CLEAR instead of FINISH. FINISH is the cycle after the walker's last slot of the set started at P0, and a slot keeps P0 busy for two cycles, so no request can start in FINISH either way. In CLEAR the tag clear owns the pipe and no slot starts. The FINISH term is redundant
-   * - 20, ``bank_wbuf.sv:109``
-     - after ``rst_core_n`` nothing of the discarded cache reaches memory
-     - The flag is read only for the entry under the send pointer while the buffer has unsent lines, and allocating an entry clears its flag at the same edge. The reset restarts the pointers and counts at zero, so every entry is allocated again before its flag is read
-   * - 29, ``bank_pipe.sv:174``
-     - the walker and the miss engine never share a slot, which the set lock and the flush of every dirty line rely on
-     - They never ask in the same cycle. The miss engine asks only while it refills, and it starts only from a request that stopped in P2. The walker's scan waits for the engine to be idle and for no slot outcome to be pending, and from the scan to the end of the set the set lock holds every request, so no miss starts before the walker's last slot of the set
-   * - 105, ``bank_miss.sv:210``
-     - the bank's ``mode_`` port asks for a lookup only on a miss. Only the bank's pins show this rule
-     - The table ignores lookups while it clears, then answers the stale ones one a cycle, and the idle miss engines drop the answers. In the scratch build the stale answers came at edges 517 to 520 after the reset, ``req_ready`` was high from 517, and the first lookup of a request held on its port through the reset rose at 522. A mode-table command waiting at the end of the clear took one table cycle and moved the last stale answer to 521. From edge 522 on, the run matched the one without the mutant
-
-The command's proof did not decide the four within its time, so they stay survivors in its report, and the bars are met with them.
-
-Results
-~~~~~~~
+The reset cases changed the figures as follows.
 
 .. list-table::
    :header-rows: 1
@@ -137,8 +110,97 @@ Results
      - top 98.7% and 97.0%, bank 97.6% and 94.4%
      - unchanged
 
+Survivors
+~~~~~~~~~
+
+The reset cases catch none of the four. We took each to a scratch copy of the RTL outside the repository and applied the mutation there by hand as the command does. A lost reset ties the flop's reset pin high, so the flop keeps its value through the reset and goes on clocking its next state. Every bench run of ``designs/l2c.json`` passes on each copy from a start of ones, as the command runs them, and for 20 and 105 also from a start of zeros.
+
+For 19, 29 and 20 we proved on the scratch copy that the mutated signal never changes what its readers see. Each proof puts the mutant's version of the signal beside the design's and asserts that every reader of it gets the same value in every cycle with ``rst_n`` high. SymbiYosys proves the assertion with ABC's PDR engine. The SRAM outputs are left free, the clock gates are the kit's latch model (``multiclock on``), ``rst_n`` is low in the first cycle and free after it, and every other input is free. A proof therefore covers any traffic and a reset at any time. Each harness was also seen to fail, by bounded model checking, on a fault that does change the readers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Rule it would break
+     - Proof on the scratch copy
+     - Harness seen failing
+   * - 19, ``bank_walker.sv:139``
+     - a request to the set under the walker waits until the walker has finished that set
+     - On ``l2c_bank``, the pipe's request and walker selects are the same under either lock, proved in 2 s. The walker enters FINISH only at the edge where its own slot starts, so the pipe is busy in FINISH, and in CLEAR the tag clear holds the pipe
+     - COPY left out of the lock failed at step 55, with the tag clear cut to 4 cycles so that the bound reaches the fault
+   * - 29, ``bank_pipe.sv:174``
+     - the walker and the miss engine never share a slot
+     - On ``l2c_bank``, the walker select is the same with or without the term, proved in 3 s. The miss engine offers slots only while it refills, the walker's scan starts only with the engine idle and no slot outcome pending, and every request is held from the scan to the end of the set
+     - a scan that does not wait for the miss engine failed at step 23
+   * - 20, ``bank_wbuf.sv:109``
+     - nothing of a write-back entry discarded by ``rst_n`` reaches memory
+     - On ``bank_wbuf`` alone, with every input free and the mutant's flags starting at any value, ``line_ready`` is the same, proved in 4 s. Allocation clears an entry's flag, and the send pointer reaches only entries allocated since the reset
+     - flags that allocation does not clear failed at step 5
+
+Mutant 105 is not equivalent at the bank's pins. A bank that had a lookup waiting at the reset asks again after it, for page 0, and the table answers at the end of its clear. In the scratch build those answers came in the first four cycles that ``req_ready`` was high, before any new lookup, and ``test=reset_core`` gave the same port trace with and without the mutant over all its 126,539 cycles, from both starts. Only the table's round-robin pointer is left changed, since the stale lookups advance it. A scratch probe showed that at the ports. It reset the controller with a lookup of bank 0 alone waiting, then made four misses, one in each bank, in one cycle. At 4 of its 14 reset offsets the ARs came in the order bank 1, 2, 3, 0 instead of 0, 1, 2, 3. The specification leaves the order of requests to different banks free, so no check of the ports may require one, and we added no case for 105.
+
+The command's own proof did not decide any of the four within its time, so they stay survivors in its report, and the bars are met with them.
+
+Walker cases
+~~~~~~~~~~~~
+
+We wrote two directed cases from the specification's rules for 19 and 29 and added them to ``test=rules``, so the bench keeps its twelve runs.
+
+- ``walker_last_step``. AWREADY is held, so the write-back path fills and the walker stops for a free entry. Each of 8 passes puts one more set with a single dirty line ahead of a set with both ways dirty. In one pass the walker has copied that set's first line and waits to copy its second, its last step for the set, when a core reads the second line and then writes it. The read must return the dirty data, the line must be written back exactly once, and a refill of it must come after that write-back's B. The read must also miss in some passes and hit in others, which shows that the passes reach both sides of the walker (3 of 8 miss).
+- ``walker_miss``. A write misses in a set whose two ways are dirty, so its refill evicts one of them. A flush of one of those lines starts at 24 offsets around the write. The write's data must stay, the line in the region must be written back exactly once, the other at most once, and the written line, which stays in the cache, never.
+
+Both cases pass on the scratch copies of mutants 19 and 29, as the proofs say they must. Each new check was seen to fail on a fault planted in a scratch copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - New check
+     - Planted fault
+     - Failure
+   * - ``walker_last_step``, read data and write-back count
+     - COPY left out of the walker's lock
+     - ``core 1 read e11f00131ee0ffecbacee9860023830c (issued 3659), expected one of face20000019bcdf86f72e171ec22680(core 2)`` and ``00238300 written back 0 times by the flush, expected once`` at 6 sets ahead, with the memory model's ``memory AW 00000300 for a line that no core has written``
+   * - ``walker_last_step``, refill after the write-back
+     - the same
+     - ``refill AR of 00238300 at 3671 with no write-back B of it before (6 sets ahead)``
+   * - ``walker_last_step``, both sides of the walker
+     - bench copy with AWREADY not held
+     - ``the read of the set's second line missed in 8 of 8 passes``, then ``the passes did not reach both sides of the walker``
+   * - ``walker_miss``, write-back counts
+     - a walker scan that does not wait for the miss engine
+     - ``00240000 written back 2 times and 00248000 0 times, expected once and at most once (offset 0)``, at offsets 0 to 5, and at offsets 2 to 5 with mutant 29 added
+   * - ``walker_miss``, the line that stays cached
+     - a walker that ignores the region's limit
+     - ``00250000 written back while it stayed in the cache (offset 0)``
+
+Results
+~~~~~~~
+
+The walker cases moved no figure of either draw, as the proofs predict. The bench check stays well inside CI's budget. Its time follows the machine's load, since the flow runs beside it, and the two cases alone take 0.20 s and 0.14 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the walker cases
+     - After
+   * - bank draw, ``signoff run signoff/l2c_bank.toml --only mutants -j 4``
+     - 27 of 30 (3 equivalent) and 19 of 20, 192 s
+     - 27 of 30 (3 equivalent) and 19 of 20, 230 s
+   * - top draw, ``signoff run signoff/l2c.toml --only mutants -j 4``
+     - 30 of 30 and 18 of 20, 205 s (after the reset cases)
+     - 30 of 30 and 18 of 20, 218 s
+   * - ``signoff run signoff/l2c.toml --only lock,design,bench``
+     - 41 s, of which 15.5 s in the twelve runs (limit 40 s)
+     - 31 s, of which 10.1 s in the twelve runs
+   * - ``test=rules`` alone, in that check
+     - 4.4 s
+     - 2.7 s
+
 What went unchecked:
 
 - Survivor 105 has one cycle to spare, and none when a mode-table command waits at the end of the clear. In that case a request's lookup one edge sooner after the reset, or a table answer one cycle later, would let a stale answer of page 0 reach a new miss. The wrong mode would not always show at the ports, since the specification leaves free whether a lookup sees a table write that meets it.
 - The top's bench cannot see a bank's ``mode_valid`` pin, and no bench of the bank alone exists, so the stale lookup itself is checked nowhere.
+- The proofs of 19, 29 and 20 ran on scratch copies and are not part of sign-off, which still lists the three as survivors.
+- Coverage was not run again after the walker cases.
 - The simulation times vary by up to half with the machine's load. The figures above are from single runs.

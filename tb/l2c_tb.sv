@@ -2372,6 +2372,132 @@ module l2c_tb;
     end
   endtask
 
+  function automatic int writebacks_since(bit [31:0] addr, longint start);
+    int count;
+    count = 0;
+    if (memory_events.exists(addr[31:5]))
+      foreach (memory_events[addr[31:5]][i])
+        if (memory_events[addr[31:5]][i].kind == 1 && memory_events[addr[31:5]][i].at >= start)
+          count++;
+    return count;
+  endfunction
+
+  // A request to the set under the walker waits until the walker has
+  // finished that set. AWREADY is held, so the write-back path fills after a
+  // few lines and the walker stops for a free entry. Each pass puts one more
+  // set with a single dirty line ahead of a set with both ways dirty, so in
+  // one pass the walker has copied that set's first line and waits to copy
+  // its second, the set's last step. A read of the second line taken then
+  // must return the line's dirty data, and any refill of it must follow the
+  // line's write-back.
+  task automatic case_walker_last_step();
+    bit [31:0] base;
+    bit [31:0] limit;
+    bit [31:0] line;
+    longint    cycles;
+    longint    start;
+    int        ar_before;
+    int        tag;
+    done_t     entry;
+    int        missed;
+    set_page_mode(16'h230, MODE_PRIVATE);
+    set_page_mode(16'h238, MODE_PRIVATE);
+    base   = line_addr(16'h230, 0);
+    limit  = line_addr(16'h238, 127);
+    missed = 0;
+    for (int ahead = 4; ahead < 12 + loop_base; ahead++) begin
+      // Sets 0 to ahead - 1 of bank 0 with one dirty line, set ahead with two
+      for (int k = 0; k < ahead + 1 + loop_base; k++)
+        void'(write(k % 4, line_addr(16'h230, 4 * k)));
+      line = line_addr(16'h238, 4 * ahead);
+      void'(write(2, line));
+      void'(write(3, line + 32'h10));
+      wait_idle();
+
+      ar_before      = ar_count(line);
+      start          = cycle;
+      memory_aw_hold = 400;
+      flush_start(base, limit, 256, 0);
+      clocks(120);
+      tag = read(1, line, 0);
+      void'(write(1, line + 32'h10));
+      flush_wait(cycles);
+      wait_idle();
+      get_done(1, tag, entry);
+
+      if (writebacks_since(line, start) != 1)
+        fail($sformatf("walker_last_step: %h written back %0d times by the flush, expected once", line,
+                       writebacks_since(line, start)));
+      if (ar_count(line) != ar_before) begin
+        missed++;
+        if (!memory_event_between(line[31:5], 3, start, memory_last(line, 0)))
+          fail($sformatf("walker_last_step: refill AR of %h at %0d with no write-back B of it before (%0d sets ahead)",
+                         line, memory_last(line, 0), ahead));
+      end
+      check_flushed(base, limit, start, "walker_last_step: memory after the flush");
+    end
+    $display("walker_last_step: the read of the set's second line missed in %0d of 8 passes", missed);
+    if (missed == 0 || missed == 8)
+      fail("walker_last_step: the passes did not reach both sides of the walker");
+  endtask
+
+  // An operation that misses stops the bank until the miss engine has
+  // finished, and the walker waits with it. A write misses in a set whose
+  // two ways are dirty, so its refill evicts one of them, while a flush of
+  // one of those lines starts at 24 offsets around it. The write's data
+  // must stay, and no dirty line is written back twice.
+  task automatic case_walker_miss();
+    bit [31:0] line_a;
+    bit [31:0] line_b;
+    bit [31:0] line_c;
+    longint    cycles;
+    longint    start;
+    int        tag;
+    done_t     entry;
+    set_page_mode(16'h240, MODE_PRIVATE);
+    set_page_mode(16'h248, MODE_PRIVATE);
+    set_page_mode(16'h250, MODE_PRIVATE);
+    for (int offset = 0; offset < 24 + loop_base; offset++) begin
+      line_a = line_addr(16'h240, 4 * offset);
+      line_b = line_addr(16'h248, 4 * offset);
+      line_c = line_addr(16'h250, 4 * offset);
+      void'(write(0, line_a));
+      void'(write(0, line_b));
+      void'(write(1, line_a + 32'h10));
+      void'(write(1, line_b + 32'h10));
+      wait_idle();
+
+      start = cycle;
+      register_write(FLUSH_BASE, line_a);
+      register_write(FLUSH_LIMIT, line_a);
+      register_write(FLUSH_WINDOW, 32'd256);
+      fork
+        begin
+          register_write(FLUSH_CTRL, 32'h1);
+          flush_started = u_register.req_rise_cycle;
+          flush_wait(cycles);
+        end
+        begin
+          @(posedge reg_req);
+          clocks(offset);
+          tag = write(2, line_c);
+        end
+      join
+      wait_idle();
+      get_done(2, tag, entry);
+
+      if (writebacks_since(line_a, start) != 1 || writebacks_since(line_b, start) > 1)
+        fail($sformatf("walker_miss: %h written back %0d times and %h %0d times, expected once and at most once (offset %0d)",
+                       line_a, writebacks_since(line_a, start), line_b, writebacks_since(line_b, start), offset));
+      if (writebacks_since(line_c, start) != 0)
+        fail($sformatf("walker_miss: %h written back while it stayed in the cache (offset %0d)", line_c, offset));
+      void'(read(3, line_a, 0));
+      void'(read(3, line_b, 0));
+      void'(read(3, line_c, 0));
+      wait_idle();
+    end
+  endtask
+
   task automatic review_case(string name);
     if (case_name != "" && case_name != name)
       return;
@@ -2399,6 +2525,8 @@ module l2c_tb;
       "duplicate_ids": case_duplicate_ids();
       "writeback_stalls": case_writeback_stalls();
       "writeback_order": case_writeback_order();
+      "walker_last_step": case_walker_last_step();
+      "walker_miss": case_walker_miss();
       default: fail($sformatf("no case %s", name));
     endcase
     wait_idle();
@@ -2418,7 +2546,7 @@ module l2c_tb;
 
   task automatic test_rules();
     string names [$] = '{"fairness", "window_progress", "flush_registers", "duplicate_ids", "writeback_stalls",
-                         "writeback_order"};
+                         "writeback_order", "walker_last_step", "walker_miss"};
     for (int i = 0; i < names.size() + loop_base; i++)
       review_case(names[i]);
     if (rst_core_n && clears_done) begin

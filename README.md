@@ -49,7 +49,7 @@ Each figure names where it comes from: a bench run of `signoff run signoff/l2c.t
 | Cells | bank 15,000, top 14,000, 74,000 placed | bank 12,763 and top 18,225 at synthesis, 69,277 in all | run 2 |
 | SRAM macros | 13 | 13 | |
 | Coverage | 90% of lines and branches | top 98.7% and 97.0%, bank 97.6% and 94.4% | run 32, run 31 |
-| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 18 of 20; bank 27 of 30 (3 proved equivalent) and 19 of 20 | run 32, run 31, [runs/mutants.rst](runs/mutants.rst) |
+| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 18 of 20; bank 27 of 30 (3 proved equivalent) and 19 of 20, with three of its four survivors proved equivalent outside sign-off and the fourth changing only an order that the specification leaves free | `signoff run signoff/l2c.toml --only mutants`, `signoff run signoff/l2c_bank.toml --only mutants`, [runs/mutants.rst](runs/mutants.rst) |
 
 Known weaknesses, besides the open rows above:
 
