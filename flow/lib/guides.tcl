@@ -43,7 +43,7 @@ proc lift_trunk_guides {names} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set above {Metal2 Metal4 Metal3 Metal5}
-  set below {TopMetal1 Metal4 TopMetal2 Metal5}
+  set lower {TopMetal1 Metal4 TopMetal2 Metal5}
   set joint [$tech findLayer Metal4]
   set lifted 0
   set nets 0
@@ -60,22 +60,22 @@ proc lift_trunk_guides {names} {
     }
     set after {}
     set changes {}
-    set lowered 0
+    set lowerings {}
     foreach guide [$net getGuides] {
       set layer [$guide getLayer]
       set box [$guide getBox]
       set shape [list [$layer getRoutingLevel] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       set size [expr {min([$box dx], [$box dy])}]
       set length [expr {max([$box dx], [$box dy])}]
-      if {[dict exists $below [$layer getName]]} {
-        set target [$tech findLayer [dict get $below [$layer getName]]]
+      set via [$guide getViaLayer]
+      set via_name [expr {$via eq "NULL" ? "" : [$via getName]}]
+      if {[dict exists $lower [$layer getName]] || [dict exists $lower $via_name]} {
+        set target_name [expr {[dict exists $lower [$layer getName]] ? [dict get $lower [$layer getName]] : [$layer getName]}]
+        set target [$tech findLayer $target_name]
+        set target_via [expr {[dict exists $lower $via_name] ? [$tech findLayer [dict get $lower $via_name]] : $via}]
         lassign $shape level x0 y0 x1 y1
         lappend after [list [$target getRoutingLevel] $x0 $y0 $x1 $y1]
-        if {$target ne $joint} {
-          lappend after [list [$joint getRoutingLevel] $x0 $y0 $x1 $y1]
-        }
-        lappend changes [list $guide $target [list $x0 $y0 $x1 $y1] {} [$guide isCongested]]
-        set lowered 1
+        lappend lowerings [list $guide $target $target_via [list $x0 $y0 $x1 $y1] [$guide isCongested]]
         continue
       }
       if {![dict exists $above [$layer getName]] || $length <= 1.5 * $size} {
@@ -105,9 +105,9 @@ proc lift_trunk_guides {names} {
       }
       lappend changes [list $guide $target [list $x0 $y0 $x1 $y1] $pieces [$guide isCongested]]
     }
-    if {![llength $changes]} continue
+    if {![llength $changes] && ![llength $lowerings]} continue
     # The router refuses a guide outside its layers, so a net with a guide above them is changed in any case.
-    if {!$lowered && [guide_parts $after] > [guide_parts $before]} {
+    if {![llength $lowerings] && [guide_parts $after] > [guide_parts $before]} {
       incr kept
       continue
     }
@@ -127,16 +127,11 @@ proc lift_trunk_guides {names} {
       }
       incr lifted
     }
-    if {$lowered} {
-      foreach guide [$net getGuides] {
-        set via [$guide getViaLayer]
-        if {$via eq "NULL" || ![dict exists $below [$via getName]]} continue
-        set layer [$guide getLayer]
-        set box [$guide getBox]
-        set congested [$guide isCongested]
-        odb::dbGuide_destroy $guide
-        odb::dbGuide_create $net $layer [$tech findLayer [dict get $below [$via getName]]] $box $congested
-      }
+    foreach lowering $lowerings {
+      lassign $lowering guide target target_via box congested
+      odb::dbGuide_destroy $guide
+      odb::dbGuide_create $net $target $target_via [odb::new_Rect {*}$box] $congested
+      incr lifted
     }
     incr nets
   }
