@@ -142,8 +142,6 @@ endef
 BANK_SIGNED := 7_eco
 TOP_SIGNED := 7_eco
 $(eval $(call eco_round,$(BANK),l2c_bank,6_final,7_eco,BANK_SETTINGS,BANK_STREAM))
-# The upsize round for the slews that the repair round left on sign-off's extraction, clock drivers included.
-$(eval $(call eco_round,$(BANK),l2c_bank,7_eco,8_eco,BANK_SETTINGS,BANK_STREAM,flow/lib/eco_upsize.tcl))
 
 bank-eco: $(BANK)/7_eco.gds
 

@@ -40,6 +40,21 @@ The repair in an ECO round sized the buffers it added with no estimate of their 
 
 The session set-up of the repair and upsize rounds is one file (``flow/lib/eco_session.tcl``), and so is their hand-over (``flow/lib/eco_handover.tcl``). A design read from a DEF is set up by ``flow/lib/def_session.tcl`` for the route stage and the ECO route.
 
+Review findings
+---------------
+
+- Coverage now runs in ``make ci`` (``--only lock,design,bench,coverage``). It took 38 s inside a whole CI run of 428 s and reads 98.7% of lines and 97.0% of branches.
+- The bank's mutant draw was run again with two new walker cases in ``test=rules``. Survivors 19, 20 and 29 are proved equivalent by SymbiYosys on harnesses beside the design, and 105 changes only an order that the specification leaves free (runs/mutants.rst). The draw still reads 27 of 30 and 19 of 20, since sign-off's own proof does not decide the four.
+- The floorplan check holds the top as well (``make check-floorplan-top``, in ``own-checks``). ``make check-floorplan-top-fails`` in CI passes the plan drawn as a case and rejects the same plan with one core 2 pin on the west edge. On run 42's placed top it reads::
+
+      spine 969.8 um high, stem 649.0 um wide
+      channel between u_bank0 and u_bank1 39.8 um
+      check_floorplan: pass
+
+- The top's SDC leaves the clock ports' driving cell out of the timing model, as the bank's does, and ``release.tcl`` reads the constraints as they are.
+- The ECO round estimates the nets it adds (section ECO round above). The session set-up of the repair and upsize rounds is one file.
+- ``.ci/run`` installs Verilator and its build tools with apt where they are missing, and stops with a message where a tool that no registry serves is missing. A whole CI run passed with an empty HOME.
+
 Bank misses
 -----------
 
@@ -53,7 +68,7 @@ Run 41 ends SIGNOFF FAIL on two items, both now in ``signoff/pending``.
 - The nine slew pins are the loads of one net, driven by a ``sg13g2_buf_1`` with eight loads. The ECO round rerouted it beside its changes after sizing on the earlier extraction.
 - The clock pins sit on a gated leaf of ``u_queue.entry_clk[1]`` whose driver is a ``sg13g2_buf_4``. The tree stage sizes clock drivers on a trial route, and nothing sizes them after the detailed route.
 
-Run 43 tried an upsize round on ``7_eco`` (``make build/l2c_bank/8_eco.gds``) that also upsizes the driver of each clock net over the tree's 0.20 ns at slow. It fixed the nine slew pins, but its clock rule upsized two drivers of ``clk_core_regs`` and not the leaf above, which still read 251.07 ps. The two drivers moved their trunks' pins, the round routed those trunks with the signal layers, and the trunk rule then found 57 segments off Metal4 and Metal5. Hold at the tag SRAM fell to -0.039 ns. The bank stays signed at ``7_eco``.
+Run 43 tried an upsize round on ``7_eco`` (``make build/l2c_bank/8_eco.gds`` at commit e9d9b4d, setup +0.124 ns) that also upsizes the driver of each clock net over the tree's 0.20 ns at slow. It fixed the nine slew pins, but its clock rule upsized two drivers of ``clk_core_regs`` and not the leaf above, which still read 251.07 ps. The two drivers moved their trunks' pins, the round routed those trunks with the signal layers, and the trunk rule then found 57 segments off Metal4 and Metal5. Hold at the tag SRAM fell to -0.039 ns. The bank stays signed at ``7_eco``, and the flow keeps neither that round nor its clock rule.
 
 Results
 -------

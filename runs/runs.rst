@@ -416,3 +416,23 @@ Each row is one run of the flow that decided something, in order. Setup is at th
      - 0 (router)
      -
      - Trunks routed first
+   * - 41
+     - ``l2c_bank``
+     - whole chain by ``make -j2 signoff`` from an empty ``build/``, outline at its area goal, trunks routed first, diodes at the input gates, one ECO round (``7_eco``), ``signoff run --record``: SIGNOFF FAIL, 27 checks passed, open one net's slew pins and 11 clock pins at typical; trunk rule passes
+     - +0.191
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 419,660
+     - Closure rebuild
+   * - 43
+     - ``l2c_bank``
+     - upsize round on run 41 (``8_eco``), outside the signed chain, ``signoff run --only electrical,clocks,slack``: slews fixed; 11 clock pins at 251.07 ps at typical, hold -0.039 ns, 57 trunk segments off the clock layers
+     - +0.124
+     - 0
+     - -0.039
+     - 0
+     - 0
+     -
+     - Closure rebuild

@@ -50,16 +50,4 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 
 puts "ECO upsized: [dict size $upsized]"
-
-# CLOCK DRIVERS
-# The tree stage sizes the clock drivers on a trial route. A net that the detailed router took further breaks
-# the clock slew limit at typical (7_eco of the bank: 11 flops at 258 ps against 150), so the driver of each
-# clock net over the tree's slew at slow takes the next stronger buffer, as at the tree stage. A trunk whose pin
-# moves with it is routed first again in the round's route.
-source flow/lib/clock.tcl
-set clock_drivers [slow_clock_drivers $clock_driver_slew]
-foreach {inst master} $clock_drivers {
-  puts "ECO clock driver: [$inst getName] [[$inst getMaster] getName] -> $master"
-  $inst swapMaster [[ord::get_db] findMaster $master]
-}
 source flow/lib/eco_handover.tcl
