@@ -21,7 +21,7 @@ early: bank-place top-synth
 	signoff run signoff/l2c_bank.toml --early build/l2c_bank/3_place.odb
 	signoff run signoff/l2c.toml --early build/l2c/1_synth.v
 
-ci: bench mutants ci-flow check-floorplan-top-fails early
+ci: bench mutants mutant-proofs ci-flow check-floorplan-top-fails early
 
 # FULL SIGN-OFF
 # The bank is judged as soon as its views are written, while the top is built on them, so run it as

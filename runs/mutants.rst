@@ -115,14 +115,14 @@ Survivors
 
 The reset cases catch none of the four. We took each to a scratch copy of the RTL outside the repository and applied the mutation there by hand as the command does. A lost reset ties the flop's reset pin high, so the flop keeps its value through the reset and goes on clocking its next state. Every bench run of ``designs/l2c.json`` passes on each copy from a start of ones, as the command runs them, and for 20 and 105 also from a start of zeros.
 
-For 19, 29 and 20 we proved on the scratch copy that the mutated signal never changes what its readers see. Each proof puts the mutant's version of the signal beside the design's and asserts that every reader of it gets the same value in every cycle with ``rst_n`` high. SymbiYosys proves the assertion with ABC's PDR engine. The SRAM outputs are left free, the clock gates are the kit's latch model (``multiclock on``), ``rst_n`` is low in the first cycle and free after it, and every other input is free. A proof therefore covers any traffic and a reset at any time. Each harness was also seen to fail, by bounded model checking, on a fault that does change the readers.
+For 19, 29 and 20 we proved that the mutated signal never changes what its readers see. Each proof puts the mutant's version of the signal beside the design's and asserts that every reader of it gets the same value in every cycle with ``rst_n`` high. SymbiYosys proves the assertion with ABC's PDR engine. The SRAM outputs are left free, the clock gates are the kit's latch model (``multiclock on``), ``rst_n`` is low in the first cycle and free after it, and every other input is free. A proof therefore covers any traffic and a reset at any time. Each harness was also seen to fail, by bounded model checking, on a fault that does change the readers.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Rule it would break
-     - Proof on the scratch copy
+     - Proof (``make mutant-proofs``)
      - Harness seen failing
    * - 19, ``bank_walker.sv:139``
      - a request to the set under the walker waits until the walker has finished that set
@@ -136,6 +136,8 @@ For 19, 29 and 20 we proved on the scratch copy that the mutated signal never ch
      - nothing of a write-back entry discarded by ``rst_n`` reaches memory
      - On ``bank_wbuf`` alone, with every input free and the mutant's flags starting at any value, ``line_ready`` is the same, proved in 4 s. Allocation clears an entry's flag, and the send pointer reaches only entries allocated since the reset
      - flags that allocation does not clear failed at step 5
+
+The target ``make mutant-proofs`` repeats the three proofs and their planted faults from ``tests/cases/mutant_equivalence``, on copies that a script builds from ``rtl/`` at run time by exact text replacement, so no mutated RTL is kept. It takes about a minute, and each fault fails at the step that the table gives.
 
 Mutant 105 is not equivalent at the bank's pins. A bank that had a lookup waiting at the reset asks again after it, for page 0, and the table answers at the end of its clear. In the scratch build those answers came in the first four cycles that ``req_ready`` was high, before any new lookup, and ``test=reset_core`` gave the same port trace with and without the mutant over all its 126,539 cycles, from both starts. Only the table's round-robin pointer is left changed, since the stale lookups advance it. A scratch probe showed that at the ports. It reset the controller with a lookup of bank 0 alone waiting, then made four misses, one in each bank, in one cycle. At 4 of its 14 reset offsets the ARs came in the order bank 1, 2, 3, 0 instead of 0, 1, 2, 3. The specification leaves the order of requests to different banks free, so no check of the ports may require one, and we added no case for 105.
 
@@ -201,6 +203,6 @@ What went unchecked:
 
 - Survivor 105 has one cycle to spare, and none when a mode-table command waits at the end of the clear. In that case a request's lookup one edge sooner after the reset, or a table answer one cycle later, would let a stale answer of page 0 reach a new miss. The wrong mode would not always show at the ports, since the specification leaves free whether a lookup sees a table write that meets it.
 - The top's bench cannot see a bank's ``mode_valid`` pin, and no bench of the bank alone exists, so the stale lookup itself is checked nowhere.
-- The proofs of 19, 29 and 20 ran on scratch copies and are not part of sign-off, which still lists the three as survivors.
+- The proofs of 19, 29 and 20 are not part of sign-off, which still lists the three as survivors. They run in CI as ``make mutant-proofs``.
 - Coverage was not run again after the walker cases.
 - The simulation times vary by up to half with the machine's load. The figures above are from single runs.

@@ -189,3 +189,30 @@ check-floorplan-top-fails:
 	$(call expect_failure,$(PYTHON) scripts/check_floorplan.py --block l2c --def tests/cases/floorplan_top_wrong_side/l2c.def \
 		--lef tests/cases/floorplan_top_wrong_side/l2c_bank.lef,check-floorplan-top-fails,pin core2_snp_valid (core 2) is on the west side)
 	@echo "check-floorplan-top-fails: the core 2 pin on the west side was rejected as expected"
+
+# MUTANT PROOFS
+# Survivors 19, 20 and 29 of the bank's mutant draw are proved equivalent on copies of rtl/ that hold the mutant's
+# version of the signal beside the design's. The same harness with a planted fault must fail.
+.PHONY: mutant-proofs
+
+own-checks: mutant-proofs
+
+SBY ?= sby
+MUTANT_CASE := tests/cases/mutant_equivalence
+MUTANT_PROOFS := $(CHECKS)/mutant_proofs
+SBY_FAILED := DONE (FAIL, rc=2)
+
+define mutant_proof
+	$(PYTHON) $(MUTANT_CASE)/prepare.py --mutant $(1) --work $(MUTANT_PROOFS)/mutant$(1)
+	@(cd $(MUTANT_PROOFS)/mutant$(1) && $(SBY) -f mutant$(1).sby proof) > $(MUTANT_PROOFS)/mutant$(1)_proof.log 2>&1 \
+		|| { tail -30 $(MUTANT_PROOFS)/mutant$(1)_proof.log; echo "mutant-proofs: mutant $(1) is not proved"; exit 1; }
+	@grep -F "returned PASS" $(MUTANT_PROOFS)/mutant$(1)_proof.log
+	$(call expect_failure,(cd $(MUTANT_PROOFS)/mutant$(1) && $(SBY) -f mutant$(1).sby fault),mutant_proofs/mutant$(1)_fault,$(SBY_FAILED))
+	@grep -F "failed assertion" $(MUTANT_PROOFS)/mutant$(1)_fault.log
+endef
+
+mutant-proofs:
+	$(call mutant_proof,19)
+	$(call mutant_proof,20)
+	$(call mutant_proof,29)
+	@echo "mutant-proofs: mutants 19, 20 and 29 proved, and each harness failed with its planted fault as expected"
