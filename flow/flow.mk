@@ -140,7 +140,7 @@ endef
 
 # The signed bank is the ECO's database. Its views are written from the sign-off extraction of that database.
 BANK_SIGNED := 7_eco
-TOP_SIGNED := 7_eco
+TOP_SIGNED := 8_eco
 $(eval $(call eco_round,$(BANK),l2c_bank,6_final,7_eco,BANK_SETTINGS,BANK_STREAM))
 
 bank-eco: $(BANK)/7_eco.gds
@@ -228,6 +228,9 @@ $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP
 
 TOP_STREAM = $(BANK_STREAM) --lef $(BANK)/views/l2c_bank.lef --gds $(BANK)/$(BANK_SIGNED).gds
 $(eval $(call eco_round,$(TOP),l2c,6_final,7_eco,TOP_SETTINGS,TOP_STREAM))
+# The repair round's setup repair removed a buffer on u_bank3/req_wdata[40] after its slew repair (run 42), so an
+# upsize round follows on sign-off's extraction.
+$(eval $(call eco_round,$(TOP),l2c,7_eco,8_eco,TOP_SETTINGS,TOP_STREAM,flow/lib/eco_upsize.tcl))
 
 top-eco: $(TOP)/$(TOP_SIGNED).gds
 top-cts: $(TOP)/4_cts.odb

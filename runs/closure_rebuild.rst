@@ -1,7 +1,7 @@
 Closure rebuild
 ===============
 
-Runs 41 and 42 are one ``make -j2 signoff`` of both levels from an empty ``build/``, on the outline, route and antenna changes below. The bank (run 41) is judged while the top (run 42) is built on its views. Run 43 is an upsize round on the bank, run outside the signed chain.
+Runs 41, 42 and 44 rebuild both levels by ``make`` from an empty ``build/``, on the outline, route and antenna changes below. The bank (run 41) was judged while the top was built on its views. Run 42 is the top's repair round and run 44 the upsize round after it, which is the signed top. Run 43 is an upsize round on the bank, run outside the signed chain. The make run was stopped and started again four times on the way, once for each fix named below, and each restart went on from the stages already built.
 
 Bank outline at its area goal
 -----------------------------
@@ -31,6 +31,14 @@ Antennas across the bank edge
 
 The top's wires reach gates inside the banks that the top's check cannot see. The bank now puts an ``sg13g2_antennanp`` beside each gate that an input port drives, before global routing, so that the router joins the two on the lowest metal. The bank has 382 such gates. The top keeps its diodes beside the banks' pins and beside each top gate that a bank output drives.
 
+``make strict-antenna`` ran to a report for the first time, on the top of runs 42 and 44. It finds 12 markers over the ratio of 220, against 66 at 12 gates in run 39, and all 12 lie on one gate, the port buffer of ``flush_base[3]`` in ``u_bank2``::
+
+    ratio 362.1 Ant.b_Metal2 at (729.66 859.66) in l2c
+      u_bank2/input25 (sg13g2_buf_1) A=flush_base[3] at (729.66 859.66)
+    strict-antenna: FAIL 12 markers over a ratio of 220, worst 362.1
+
+The bank's DEF shows why. Legalization left that gate's diode (``block_diode_26``) 17 um from the buffer, and the router joined the two through a Metal3 hop, while the pin and the buffer share Metal2. At Metal2 the gate therefore sees the top's wire with no diode, which is the case the strict deck was written for. No other gate behind a bank pin is over the limit, though we did not check which of them their diodes protect. Joining each diode on the lowest metal needs the diode placed against its gate and held there, or a short Metal1 or Metal2 connection drawn before the route, and is still open.
+
 The 66 markers of run 39 were read on a GDS that this machine no longer has, so they could not be traced to their nets. The strict check now traces each marker over the limit through both levels' routed DEF files to its cell and input nets, and its bad-input case (``make strict-antenna-fails``) shows both the failure and the trace. The check also found that KLayout writes each marker in the frame of the cell that holds it, so the coordinates given for run 39 were the bank's own.
 
 ECO round
@@ -54,6 +62,21 @@ Review findings
 - The top's SDC leaves the clock ports' driving cell out of the timing model, as the bank's does, and ``release.tcl`` reads the constraints as they are.
 - The ECO round estimates the nets it adds (section ECO round above). The session set-up of the repair and upsize rounds is one file.
 - ``.ci/run`` installs Verilator and its build tools with apt where they are missing, and stops with a message where a tool that no registry serves is missing. A whole CI run passed with an empty HOME.
+
+Top
+---
+
+The top was built on run 41's views and routed trunks first like the bank. Two more causes showed on the way.
+
+- The top's signal range reaches TopMetal1, where the antenna repair at global route had left a jumper on one trunk (``clknet_3_6_0_clk_core_regs``), and two Metal5 guides with their vias up to it. The trunk session's router refuses a guide outside its layers (DRT-0155). Guides and vias above the clock layers now move down to the clock layer of their direction. The first version of that change lowered only a net whose high guide came first, since the lift's piece loop reused the name of its layer table.
+- The signal route met 444 antenna nets after its first pass, against none in the trunk session. Three rounds of repair left none (444, 16, 1), but the first round's reroute spent 20 minutes on its last ten violations in single tiles before it converged. We have not found why the trunk-first route leaves so many more antenna nets than the stock route did (28 diodes in run 29).
+
+The repair round (run 42, ``7_eco``) read -0.098 ns on sign-off's extraction at one endpoint and repaired 22 slew pins with nets estimated. Its setup repair then removed a buffer on ``u_bank3/req_wdata[40]``, after the slew repair, and sign-off found the net at 0.9454 ns::
+
+    fail slew/func/slow_1p08V_125C: 2 pins over; worst u_bank3/req_wdata[40] 0.9454 ns (at most 0.9), block_diode_2576/A 0.9454 ns (at most 0.9)
+    PASS  slack        39 of 39 items passed, 187 s
+
+The upsize round (run 44, ``8_eco``) took four drivers a size up on sign-off's extraction, and the top is signed there. So the top needed two rounds, not one: the estimate of new nets removed the blind sizing, but the repair's own order leaves a slew that only the next extraction shows.
 
 Bank misses
 -----------
@@ -110,5 +133,4 @@ Results
 Not run or not checked
 ----------------------
 
-- The strict antenna check's figures for the top are in the top's section of this record once it has run.
-- The bank's input diodes are joined where the router chooses. We did not check that each joins its gate on Metal1 or Metal2.
+- The bank's input diodes are joined where the router chooses. One is joined through Metal3 and fails the strict deck (above). We did not check the others' joins, only that the deck passes them.

@@ -426,6 +426,16 @@ Each row is one run of the flow that decided something, in order. Setup is at th
      - 0
      - 419,660
      - Closure rebuild
+   * - 42
+     - ``l2c``
+     - whole chain by ``make`` on run 41's views, trunks routed first, one repair round (``7_eco``); ``signoff run --record`` stopped during DRC once the upsize round was ready: 27 checks passed up to LVS, one net's 2 slew pins at 0.9454 ns; trunk rule passes; strict antenna deck 12 markers at one gate
+     - +0.170
+     - 0
+     - +0.241 / +0.058
+     - 0
+     - 0 (router)
+     - 629,504
+     - Closure rebuild
    * - 43
      - ``l2c_bank``
      - upsize round on run 41 (``8_eco``), outside the signed chain, ``signoff run --only electrical,clocks,slack``: slews fixed; 11 clock pins at 251.07 ps at typical, hold -0.039 ns, 57 trunk segments off the clock layers

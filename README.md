@@ -78,7 +78,7 @@ The test command, run by CI on every landing, is
 
     make ci
 
-It runs the lock, design and bench checks and the mutant check of `signoff`, takes the bank through global placement with its constraint, macro and supply checks, runs `signoff run --early` on both levels, and holds the placed bank to the floorplan and scan targets.
+It runs the lock, design, bench, coverage and mutant checks of `signoff`, proves the three bank mutants that the draw leaves equivalent (`make mutant-proofs`), takes the bank through global placement with its constraint, macro and supply checks, runs `signoff run --early` on both levels, holds the placed bank to the floorplan and scan targets, and sees the top's floorplan check reject a pin on the wrong side. `.ci/run` installs Verilator and its build tools with apt where they are missing.
 
 Other targets:
 
@@ -87,8 +87,8 @@ Other targets:
 | `make model` | builds and runs both Murphi models (outside CI) |
 | `make bank-place`, `make top-place` | each level through placement |
 | `make bank-final`, `make top-final` | each level to GDS |
-| `make own-checks` | the project's own checks: four-state reset, scan shift, insertion delay, trunk rule, utilization, flat timing, strict antenna deck |
+| `make own-checks` | the project's own checks: four-state reset, scan shift, insertion delay, trunk rule, utilization, flat timing, strict antenna deck, the top's floorplan, the mutant proofs, each with its bad-input case |
 | `make release` | writes each level's hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, and the top's trunk-rule report) from its signed database into `build/l2c/release/` and `build/l2c_bank/release/` ([doc/integration.rst](doc/integration.rst)) |
-| `make signoff` | rebuilds both levels from a clean checkout, writes the release, and runs `signoff` and the own checks at every level |
+| `make -j2 signoff` | rebuilds both levels from a clean checkout, runs `signoff run --record` on the bank while the top is built, then on the top, writes the release and runs the own checks |
 
 `build/` holds every result and is never committed. `make` rebuilds it from the committed files, and a stage reruns only when the content of its inputs changes.
