@@ -6,7 +6,7 @@ Integration notes
 Hand-off views
 --------------
 
-``make release`` writes a release folder for each level, ``build/l2c/release/`` and ``build/l2c_bank/release/``. Both are taken from the level's signed database, which is the ECO round named by ``TOP_SIGNED`` and ``BANK_SIGNED`` in ``flow/flow.mk`` (``7_eco`` at both levels). The release packs what the flow has built and starts none of its stages, so ``make signoff`` builds both levels before it. Each part of a folder is written again when the content of its inputs changes.
+``make release`` writes a release folder for each level, ``build/l2c/release/`` and ``build/l2c_bank/release/``. Both are taken from the level's signed database, which is the ECO round named by ``TOP_SIGNED`` and ``BANK_SIGNED`` in ``flow/flow.mk`` (``8_eco`` for the top and ``7_eco`` for the bank). The release packs what the flow has built and starts none of its stages, so ``make signoff`` builds both levels before it. Each part of a folder is written again when the content of its inputs changes.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ Hand-off views
    * - ``trunk_rule.txt``
      - top only. The report of our trunk check (``scripts/check_trunk_rule.py``) on the signed top, handed over whatever its verdict
 
-The bank's folder holds the same files with ``l2c_bank`` in place of ``l2c``. Its LEF and Liberty are the bank views that the top was built with (``build/l2c_bank/views/``). The top's SPEF and models come from a sign-off extraction that the release runs on the signed top and keeps in ``build/l2c/parasitics_7_eco/``. The SDC files source the grade set-up script's output under ``build/kit/`` and the clock arrival helper of the sign-off command, so they are read in a checkout that has run the flow.
+The bank's folder holds the same files with ``l2c_bank`` in place of ``l2c``. Its LEF and Liberty are the bank views that the top was built with (``build/l2c_bank/views/``). The top's SPEF and models come from a sign-off extraction that the release runs on the signed top and keeps in ``build/l2c/parasitics_8_eco/``. The SDC files source the grade set-up script's output under ``build/kit/`` and the clock arrival helper of the sign-off command, so they are read in a checkout that has run the flow.
 
 Each timing model is written by ``write_timing_model`` in an OpenROAD session with its corner alone, on sign-off's extraction and without driving cells on the ports. The delay arcs are written without derates, so chip timing derates them as it derates any cell. The setup and hold arcs carry the grade's derates for their corner and the input transition, and chip timing must not derate them again. The model itself writes these checks as single values at an ideal input edge and without derates. We therefore measure each input's slack from its clock port with the derates set, at an input transition of 0 and of 0.9 ns, and turn every check into a table over those two transitions (``flow/lib/view_slacks.tcl``, ``scripts/derate_view.py``).
 
@@ -93,4 +93,4 @@ Chip timing and checks of the block should run on the same view, so that they se
 Status
 ------
 
-Both levels pass sign-off, and flat timing across them passes. The clock trunks still leave Metal4 and Metal5 in places, and the strict antenna deck finds gates inside the banks over its limit, so the block does not yet meet all its targets. The targets table of the README gives the current figures against each target.
+The clock trunks keep to Metal4 and Metal5 at both levels (runs 41 and 44). The bank is not signed off, since one net's slew and 11 flop clock pins at the typical corner are still over their limits, and the strict antenna deck finds one gate behind a bank pin over its limit, so the block does not yet meet all its targets. The targets table of the README gives the current figures against each target.

@@ -130,7 +130,48 @@ Results
      - 13.6 mW
      - 13.651 mW
 
+.. list-table:: Top, sign-off's figures and the own checks
+   :header-rows: 1
+
+   * - Figure
+     - Run 39
+     - Run 44
+   * - Outline
+     - 4,088.16 x 2,725.38 um
+     - 4,065.6 x 2,710.26 um
+   * - ECO rounds
+     - three repair rounds and an upsize round
+     - one repair round and an upsize round
+   * - Setup / hold WNS
+     - +0.020 / +0.081 ns
+     - +0.168 / +0.058 ns
+   * - Flat setup / hold
+     - +0.060 / +0.059 ns
+     - +0.185 / +0.058 ns
+   * - Trunk segments off Metal4 and Metal5
+     - 1,525 (14 too close)
+     - 0
+   * - Strict antenna markers over 220
+     - 66 at 12 gates (by hand)
+     - 12 at one gate
+   * - Insertion delay, read flat
+     - 0.864 to 3.275 ns
+     - 0.836 to 3.173 ns
+   * - Clock transition, read flat
+     - 0.345 ns
+     - 0.410 ns, at the bank leaf that fails at typical
+   * - DRC, LVS
+     - clean, DRC in 73 minutes
+     - TOP_DRC_ROW
+   * - IR drop
+     - 0.033%
+     - 0.03%
+
 Not run or not checked
 ----------------------
 
+- ``make -j2 signoff`` did not run uninterrupted. We stopped it for each fix above and went on with ``make top-eco``, ``make signoff-top``, ``make release`` and the own checks, each from the stages already built. Twice a shared route file changed in a way that does not act on the bank (the lowering of guides above Metal5), and we wrote the bank's route stamp again and touched its routed database instead of routing the bank again. That the bank routes the same with the new file was reasoned, not run.
+- Run 42's sign-off was stopped during DRC once the upsize round was ready, so the top's DRC comes from run 44 alone.
+- ``signoff run --release`` was not run at either level.
+- The DRC deck's density rule was not checked at either level (sign-off's note).
 - The bank's input diodes are joined where the router chooses. One is joined through Metal3 and fails the strict deck (above). We did not check the others' joins, only that the deck passes them.

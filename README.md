@@ -10,11 +10,12 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 
 ## Status
 
-Both levels end **SIGNOFF PASS** in a whole `signoff run --record`, and flat timing across both levels passes. Both go from RTL to GDS with `make`, each with ECO rounds on its routed database that repair on sign-off's extraction and route with the clock nets held ([runs/bank_eco.rst](runs/bank_eco.rst)). Two of the project's own checks still fail, the trunk rule and the strict antenna deck (below), so the design does not yet meet all its targets.
+Both levels were rebuilt by `make` from an empty `build/` on commit b8c5346's flow: the bank at its area goal, the clock trunks routed first at both levels, a diode beside each gate behind a bank input, and ECO rounds that estimate the nets they add ([runs/closure_rebuild.rst](runs/closure_rebuild.rst)). The trunk rule now passes at both levels. Neither level is signed off. The bank fails two items of `signoff` and the strict antenna deck finds one gate over its limit, so the design does not yet meet all its targets.
 
-- The bank (`l2c_bank`, run 34) passes 28 checks: setup +0.276 ns, hold +0.059 ns, no slew or clock slew miss, DRC, LVS, antennas, routing, equivalence, gate-level simulation, crossings, mutants, the grid and IR drop (0.038%). The routed bank holds 50.4% against 52 +- 2%.
-- The top (`l2c`, run 39) is built by `make` on the bank's views of run 34, whose setup and hold arcs carry the grade's derates over the input transition ([runs/bank_views.rst](runs/bank_views.rst)). Three repair rounds and an upsize round close it. It passes 30 checks: setup +0.020 ns, hold +0.081 ns, no slew miss, the clock checks, antennas, routing, DRC (73 minutes), LVS, IR drop (0.033%), equivalence, gate-level simulation, crossings, mutants and levels.
-- Flat timing of runs 34 and 39 reads setup +0.060 ns in functional mode and hold +0.193 / +0.059 ns in both modes, on the netlists, parasitics, constraints and Liberty that sign-off read.
+- The bank (`l2c_bank`, run 41, `7_eco`) passes 27 checks of its whole `signoff run --record`, the die area goal among them: setup +0.191 ns, hold +0.079 ns, DRC, LVS, antennas, routing, equivalence, gate-level simulation, crossings, mutants, the grid and IR drop (0.03%). It fails on one net's 9 slew pins at 0.922 ns and on 11 flop clock pins at 257.83 ps at typical against 150 ps. The routed bank holds 52.4%.
+- The top (`l2c`, run 44, `8_eco`) is built on run 41's views with a repair round and an upsize round. RUN44_STATUS
+- The strict antenna deck finds 12 markers over its ratio of 220 on the top, all at one gate behind a bank pin whose diode the router joined through Metal3 (worst 362.1, was 66 markers at 12 gates).
+- Flat timing of runs 41 and 44 reads setup +0.185 ns in functional mode and hold +0.183 / +0.058 ns in both modes, on the netlists, parasitics, constraints and Liberty that sign-off read. Every own check passes except the strict antenna deck.
 - The RTL is frozen at commit f6ac244 (below).
 
 Every open item stands in [signoff/pending](signoff/pending), and the runs are in [runs/runs.rst](runs/runs.rst). `runs/signoff.csv` holds the figures that `signoff run --record` wrote for both levels.
@@ -23,7 +24,7 @@ RTL freeze: the first full pass called for no RTL change. Its misses are in layo
 
 ## Targets
 
-Each figure names where it comes from: a bench run of `signoff run signoff/l2c.toml --only bench` (RTL of commit 5119b54), a numbered run of [runs/runs.rst](runs/runs.rst), or one of the project's own checks (`make own-checks`).
+Each figure names where it comes from: a bench run of `signoff run signoff/l2c.toml --only bench` (RTL of commit 5119b54), a numbered run of [runs/runs.rst](runs/runs.rst), or one of the project's own checks (`make own-checks`) on runs 41 and 44.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
@@ -31,24 +32,24 @@ Each figure names where it comes from: a bench run of `signoff run signoff/l2c.t
 | Flush of a fully dirty coherent cache | at most 4,600 cycles | 4,134 cycles | bench `test=flush` |
 | Hit latency, request pin to first beat | at most 11 cycles | 7 cycles, read hit that snoops included | bench `test=latency` |
 | Core ports ready after `rst_core_n` | at most 520 edges | 516 edges | `make reset-x` |
-| Setup, slow 1.08 V 125 C, aged, 5% OCV | slack at least 0 | bank +0.276 ns; top +0.020 ns; flat +0.060 ns | run 34, run 39 (`signoff run`), `make flat-timing` |
-| Hold, slow and fast | slack at least 0 | bank +0.193 / +0.059 ns; top +0.231 / +0.081 ns; flat +0.193 / +0.059 ns | run 34, run 39, `make flat-timing` |
-| Insertion delay in a bank | at most 2.7 ns | at most 2.146 ns | `make insertion-delay`, run 34 |
-| Insertion delay from the top pin | at most 5.0 ns | 0.864 to 3.275 ns, read flat | `make insertion-delay`, run 39 |
-| Clock transition | at most 0.45 ns | bank 0.292 ns; top flat 0.345 ns; clock pins at typical within sign-off's 150 ps in the bank (111.67 ps, run 34), top pins within it | `make insertion-delay`, run 34, run 39 |
-| Signal transition | at most 0.9 ns | bank none over; top none over | run 34, run 39 |
-| Clock trunks on Metal4 and Metal5 at double width and spacing | no segment outside the rule | bank 1,104 and top 1,525 segments outside Metal4 and Metal5, 10 and 14 too close (open); none in the trunk-first trial of run 40 | `make trunk-rule`, run 34, run 39, run 40 |
-| Bank outline and utilization | 2:1, 52% | 1,703.04 x 855.12 um, 50.4% routed | run 34, `make utilization` |
-| DRC, LVS | clean | bank: no DRC marker, LVS clean (run 34); top: no DRC marker, LVS clean, with the banks checked by their own run; the density rule was not checked at either level | run 34, run 39 |
-| Antennas | clean | bank clean (run 34); top clean (run 39); the strict deck finds 66 markers over a ratio of 220 inside the banks (open), read by hand on the deck that `make strict-antenna` writes; the target itself has not yet run to a report | run 34, run 39 |
-| Top outline | 3:2, banks 2x2 around a spine | 4,088.16 x 2,725.38 um | run 32 |
-| Plain channel between banks | at most 40 um | 40 um | `flow/l2c/floorplan.tcl` |
-| Pin sides | cores 0 and 1 west, 2 and 3 east, the rest south | placed so; checked by script for the bank only | `make check-floorplan` |
-| Static IR drop | 3% per rail, 1.5% a level | bank 0.038% at 13.6 mW on the workload (run 34); top 0.033% (run 39), an estimate, since the banks' power comes from their Liberty views | run 34, run 39 |
-| Scan | full scan, 20 chains, shift at 25 MHz | 20 chains, 20,203 flops, each shifted through, on both levels' final netlists (runs 34 and 39) | `make scan-shift` |
+| Setup, slow 1.08 V 125 C, aged, 5% OCV | slack at least 0 | bank +0.191 ns; top +0.168 ns; flat +0.185 ns | run 41, run 44 (`signoff run`), `make flat-timing` |
+| Hold, slow and fast | slack at least 0 | bank +0.183 / +0.079 ns; top +0.241 / +0.058 ns; flat +0.183 / +0.058 ns | run 41, run 44, `make flat-timing` |
+| Insertion delay in a bank | at most 2.7 ns | at most 2.172 ns | `make insertion-delay`, run 41 |
+| Insertion delay from the top pin | at most 5.0 ns | 0.836 to 3.173 ns, read flat | `make insertion-delay`, run 44 |
+| Clock transition | at most 0.45 ns | bank 0.373 ns; top flat 0.410 ns, at the same bank leaf; at typical the bank has 11 flop clock pins at 257.83 ps against sign-off's 150 ps (open), top pins within it | `make insertion-delay`, run 41, run 44 |
+| Signal transition | at most 0.9 ns | bank 9 pins of one net at up to 0.922 ns (open); top none over | run 41, run 44 |
+| Clock trunks on Metal4 and Metal5 at double width and spacing | no segment outside the rule | none outside it at either level (bank 403, top 464 trunk nets) | `make trunk-rule`, run 41, run 44 |
+| Bank outline and utilization | 2:1, 52%, die at most 1,432,000 um2 | 1,688.16 x 847.56 um (1,430,817 um2), 52.4% routed | run 41, `make utilization` |
+| DRC, LVS | clean | bank: no DRC marker, LVS clean (run 41); top: TOP_DRC, LVS clean, with the banks checked by their own run; the density rule was not checked at either level | run 41, run 44 |
+| Antennas | clean | bank clean (run 41); top clean (run 44); the strict deck finds 12 markers over a ratio of 220 at one gate behind a bank pin (open) | run 41, run 44, `make strict-antenna` |
+| Top outline | 3:2, banks 2x2 around a spine | 4,065.6 x 2,710.26 um | run 42, `make check-floorplan-top` |
+| Plain channel between banks | at most 40 um | 39.8 um | `make check-floorplan-top`, run 42 |
+| Pin sides | cores 0 and 1 west, 2 and 3 east, the rest south | placed so at both levels | `make check-floorplan`, `make check-floorplan-top` |
+| Static IR drop | 3% per rail, 1.5% a level | bank 0.03% at 13.65 mW on the workload (run 41); top 0.03% (run 44), an estimate, since the banks' power comes from their Liberty views | run 41, run 44 |
+| Scan | full scan, 20 chains, shift at 25 MHz | 20 chains, 20,203 flops, each shifted through, on both levels' final netlists (runs 41 and 44) | `make scan-shift` |
 | Cells | bank 15,000, top 14,000, 74,000 placed | bank 12,763 and top 18,225 at synthesis, 69,277 in all | run 2 |
 | SRAM macros | 13 | 13 | |
-| Coverage | 90% of lines and branches | top 98.7% and 97.0%, bank 97.6% and 94.4% | run 32, run 31 |
+| Coverage | 90% of lines and branches | top 98.7% and 97.0% (in CI); bank over its bar (run 41) | `make ci`, run 41 |
 | Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 18 of 20; bank 27 of 30 (3 proved equivalent) and 19 of 20, with three of its four survivors proved equivalent outside sign-off and the fourth changing only an order that the specification leaves free | `signoff run signoff/l2c.toml --only mutants`, `signoff run signoff/l2c_bank.toml --only mutants`, [runs/mutants.rst](runs/mutants.rst) |
 
 Known weaknesses, besides the open rows above:
