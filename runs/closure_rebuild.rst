@@ -76,7 +76,12 @@ The repair round (run 42, ``7_eco``) read -0.098 ns on sign-off's extraction at 
     fail slew/func/slow_1p08V_125C: 2 pins over; worst u_bank3/req_wdata[40] 0.9454 ns (at most 0.9), block_diode_2576/A 0.9454 ns (at most 0.9)
     PASS  slack        39 of 39 items passed, 187 s
 
-The upsize round (run 44, ``8_eco``) took four drivers a size up on sign-off's extraction, and the top is signed there. So the top needed two rounds, not one: the estimate of new nets removed the blind sizing, but the repair's own order leaves a slew that only the next extraction shows.
+The upsize round (run 44, ``8_eco``) took four drivers a size up on sign-off's extraction. Its whole sign-off passes every check but one, which reads the bank's verdict::
+
+    PASS  drc          3 of 3 items passed, 4250 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail l2c_bank: build/signoff/l2c_bank/report.json says FAIL
+    SIGNOFF FAIL l2c (not signed off): 29 passed; failed: levels So the top needed two rounds, not one: the estimate of new nets removed the blind sizing, but the repair's own order leaves a slew that only the next extraction shows.
 
 Bank misses
 -----------
@@ -89,7 +94,7 @@ Run 41 ends SIGNOFF FAIL on two items, both now in ``signoff/pending``.
     fail slew/func/typ_1p20V_25C: 257.83 ps (at most 150), u_queue.g_entry[1].stored[149]$_DFF_P_/CLK; 11 of 3983 pins over
 
 - The nine slew pins are the loads of one net, driven by a ``sg13g2_buf_1`` with eight loads. The ECO round rerouted it beside its changes after sizing on the earlier extraction.
-- The clock pins sit on a gated leaf of ``u_queue.entry_clk[1]`` whose driver is a ``sg13g2_buf_4``. The tree stage sizes clock drivers on a trial route, and nothing sizes them after the detailed route.
+- The clock pins sit on a gated leaf of ``u_queue.entry_clk[1]`` whose driver is a ``sg13g2_buf_4``. The leaf net ``clknet_5_7_0_u_queue.entry_clk[1]`` is 1,072 um long in the routed bank (431 um on Metal3, 396 um on Metal5) for five flops, so its flops lie far apart. The tree stage sizes clock drivers on a trial route, and nothing sizes them after the detailed route. Read flat at slow, the same pin has the top's worst clock transition, 0.410 ns.
 
 Run 43 tried an upsize round on ``7_eco`` (``make build/l2c_bank/8_eco.gds`` at commit e9d9b4d, setup +0.124 ns) that also upsizes the driver of each clock net over the tree's 0.20 ns at slow. It fixed the nine slew pins, but its clock rule upsized two drivers of ``clk_core_regs`` and not the leaf above, which still read 251.07 ps. The two drivers moved their trunks' pins, the round routed those trunks with the signal layers, and the trunk rule then found 57 segments off Metal4 and Metal5. Hold at the tag SRAM fell to -0.039 ns. The bank stays signed at ``7_eco``, and the flow keeps neither that round nor its clock rule.
 
@@ -162,7 +167,7 @@ Results
      - 0.410 ns, at the bank leaf that fails at typical
    * - DRC, LVS
      - clean, DRC in 73 minutes
-     - TOP_DRC_ROW
+     - clean, DRC in 71 minutes
    * - IR drop
      - 0.033%
      - 0.03%

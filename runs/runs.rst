@@ -448,7 +448,7 @@ Each row is one run of the flow that decided something, in order. Setup is at th
      - Closure rebuild
    * - 44
      - ``l2c``
-     - upsize round on run 42 (``8_eco``), four drivers a size up, ``signoff run --record``: RUN44_VERDICT; trunk rule, flat timing, scan shift and insertion delay pass; strict antenna deck 12 markers at one gate
+     - upsize round on run 42 (``8_eco``), four drivers a size up, ``signoff run --record``: SIGNOFF FAIL, 29 checks passed, DRC in 4,250 s; fails only levels, since the bank's run 41 is not signed off; trunk rule, flat timing, scan shift and insertion delay pass; strict antenna deck 12 markers at one gate
      - +0.168
      - 0
      - +0.241 / +0.058

@@ -13,7 +13,7 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 Both levels were rebuilt by `make` from an empty `build/` on commit b8c5346's flow: the bank at its area goal, the clock trunks routed first at both levels, a diode beside each gate behind a bank input, and ECO rounds that estimate the nets they add ([runs/closure_rebuild.rst](runs/closure_rebuild.rst)). The trunk rule now passes at both levels. Neither level is signed off. The bank fails two items of `signoff` and the strict antenna deck finds one gate over its limit, so the design does not yet meet all its targets.
 
 - The bank (`l2c_bank`, run 41, `7_eco`) passes 27 checks of its whole `signoff run --record`, the die area goal among them: setup +0.191 ns, hold +0.079 ns, DRC, LVS, antennas, routing, equivalence, gate-level simulation, crossings, mutants, the grid and IR drop (0.03%). It fails on one net's 9 slew pins at 0.922 ns and on 11 flop clock pins at 257.83 ps at typical against 150 ps. The routed bank holds 52.4%.
-- The top (`l2c`, run 44, `8_eco`) is built on run 41's views with a repair round and an upsize round. RUN44_STATUS
+- The top (`l2c`, run 44, `8_eco`) is built on run 41's views with a repair round and an upsize round. Its whole `signoff run --record` passes 29 checks: setup +0.168 ns, hold +0.058 ns, no slew miss, the clock checks, antennas, routing, DRC (71 minutes), LVS, IR drop (0.03%), equivalence, gate-level simulation, crossings, mutants and the goals. It fails only `levels`, because the bank's own run is not signed off.
 - The strict antenna deck finds 12 markers over its ratio of 220 on the top, all at one gate behind a bank pin whose diode the router joined through Metal3 (worst 362.1, was 66 markers at 12 gates).
 - Flat timing of runs 41 and 44 reads setup +0.185 ns in functional mode and hold +0.183 / +0.058 ns in both modes, on the netlists, parasitics, constraints and Liberty that sign-off read. Every own check passes except the strict antenna deck.
 - The RTL is frozen at commit f6ac244 (below).
@@ -40,7 +40,7 @@ Each figure names where it comes from: a bench run of `signoff run signoff/l2c.t
 | Signal transition | at most 0.9 ns | bank 9 pins of one net at up to 0.922 ns (open); top none over | run 41, run 44 |
 | Clock trunks on Metal4 and Metal5 at double width and spacing | no segment outside the rule | none outside it at either level (bank 403, top 464 trunk nets) | `make trunk-rule`, run 41, run 44 |
 | Bank outline and utilization | 2:1, 52%, die at most 1,432,000 um2 | 1,688.16 x 847.56 um (1,430,817 um2), 52.4% routed | run 41, `make utilization` |
-| DRC, LVS | clean | bank: no DRC marker, LVS clean (run 41); top: TOP_DRC, LVS clean, with the banks checked by their own run; the density rule was not checked at either level | run 41, run 44 |
+| DRC, LVS | clean | bank: no DRC marker, LVS clean (run 41); top: no DRC marker, LVS clean (run 44), with the banks checked by their own run; the density rule was not checked at either level | run 41, run 44 |
 | Antennas | clean | bank clean (run 41); top clean (run 44); the strict deck finds 12 markers over a ratio of 220 at one gate behind a bank pin (open) | run 41, run 44, `make strict-antenna` |
 | Top outline | 3:2, banks 2x2 around a spine | 4,065.6 x 2,710.26 um | run 42, `make check-floorplan-top` |
 | Plain channel between banks | at most 40 um | 39.8 um | `make check-floorplan-top`, run 42 |
