@@ -10,7 +10,7 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 
 ## Status
 
-Both levels were rebuilt by `make` from an empty `build/` on commit b8c5346's flow: the bank at its area goal, the clock trunks routed first at both levels, a diode beside each gate behind a bank input, and ECO rounds that estimate the nets they add ([runs/closure_rebuild.rst](runs/closure_rebuild.rst)). The trunk rule now passes at both levels. Neither level is signed off. The bank fails two items of `signoff` and the strict antenna deck finds one gate over its limit, so the design does not yet meet all its targets.
+Both levels were rebuilt by `make` from an empty `build/` with the flow as of commit b8c5346, where it last changed: the bank at its area goal, the clock trunks routed first at both levels, a diode beside each gate behind a bank input, and ECO rounds that estimate the nets they add ([runs/closure_rebuild.rst](runs/closure_rebuild.rst)). The trunk rule now passes at both levels. Neither level is signed off. The bank fails two items of `signoff` and the strict antenna deck finds one gate over its limit, so the design does not yet meet all its targets.
 
 - The bank (`l2c_bank`, run 41, `7_eco`) passes 27 checks of its whole `signoff run --record`, the die area goal among them: setup +0.191 ns, hold +0.079 ns, DRC, LVS, antennas, routing, equivalence, gate-level simulation, crossings, mutants, the grid and IR drop (0.03%). It fails on one net's 9 slew pins at 0.922 ns and on 11 flop clock pins at 257.83 ps at typical against 150 ps. The routed bank holds 52.4%.
 - The top (`l2c`, run 44, `8_eco`) is built on run 41's views with a repair round and an upsize round. Its whole `signoff run --record` passes 29 checks: setup +0.168 ns, hold +0.058 ns, no slew miss, the clock checks, antennas, routing, DRC (71 minutes), LVS, IR drop (0.03%), equivalence, gate-level simulation, crossings, mutants and the goals. It fails only `levels`, because the bank's own run is not signed off.
