@@ -82,7 +82,7 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
 # CLK_REG AND CLK_CORE CROSSING
-# The four-phase handshake passes req and ack through sync_2ff and holds its fields while they are sampled, so each crossing needs only a bound shorter than one clk_core period.
+# The four-phase handshake passes req, ack and each side's reset state through sync_2ff and holds its fields while they are sampled, so each crossing needs only a bound shorter than one clk_core period.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # As above, in the other direction.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]

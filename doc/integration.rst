@@ -112,11 +112,11 @@ Resets
      - While asserted
      - After release, and the first access
    * - ``rst_core_n``
-     - Cache contents are discarded. Every ``coreN_req_ready``, ``rsp_valid`` and ``snp_valid`` is low, the memory port offers nothing, and ``mem_bready`` and ``mem_rready`` are low. A W burst cut by the reset leaves that line's memory contents undefined. The register side keeps running. A command in flight is held and ``reg_ack`` stays low.
-     - The tags (256 cycles) and the mode table (512 cycles) are cleared together. ``coreN_req_ready`` rises at most 520 ``clk_core`` rising edges after the first edge with ``rst_core_n`` high (516 in the four-state reset check on the RTL), and a request held from that first edge is taken in the first cycle that ready is high. Registers can be read and written from the third edge, but mode-table commands and flush starts wait for the clears. A command that the reset interrupted is performed once and acknowledged then.
+     - Cache contents are discarded. Every ``coreN_req_ready``, ``rsp_valid`` and ``snp_valid`` is low, the memory port offers nothing, and ``mem_bready`` and ``mem_rready`` are low. A W burst cut by the reset leaves that line's memory contents undefined. The register side keeps running and sees the reset at the second or third ``clk_reg`` edge. A command in flight then is held and ``reg_ack`` stays low. A ``reg_ack`` at the first two edges belongs to a command performed before the reset, whose effect the reset then clears.
+     - The tags (256 cycles) and the mode table (512 cycles) are cleared together. ``coreN_req_ready`` rises at most 520 ``clk_core`` rising edges after the first edge with ``rst_core_n`` high (516 in the four-state reset check on the RTL), and a request held from that first edge is taken in the first cycle that ready is high. Registers can be read and written from the 33rd edge, but mode-table commands and flush starts wait for the clears. A command that the reset interrupted is performed once and acknowledged then.
    * - ``rst_reg_n``
      - Only the register port is reset. Core traffic, flushes and memory traffic go on. ``reg_ack`` is low.
-     - ``reg_ack`` stays low for two ``clk_reg`` cycles. The requester may raise ``reg_req`` at once, and the port takes it after those two cycles. A command that the core side had taken before the reset is performed whole and its acknowledge is discarded. One that it had not taken is not performed, so a mode-table write is done whole or not at all.
+     - ``reg_ack`` stays low for two ``clk_reg`` cycles. The requester may raise ``reg_req`` at once, and the port takes it after those two cycles. A command that the core side takes before it sees the reset, at the second or third ``clk_core`` edge, is performed whole and its acknowledge is discarded. One that it has not taken by then is not performed, so a mode-table write is done whole or not at all.
 
 After ``rst_core_n`` every register is zero, except ``FLUSH_LIMIT`` (``0xFFFFFFE0``) and ``FLUSH_WINDOW`` (256). The bench's ``test=reset_core`` and ``test=reset_reg`` runs assert each reset alone in mid-traffic and in mid-register-access and access the block in the first cycle after it. Both passed in sign-off's gate-level simulation of the final netlist of top run 46.
 

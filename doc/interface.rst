@@ -141,7 +141,7 @@ Snoops
 
 - A snoop asks the core to drop its copy of the line. The copy must be gone when the core raises ``snp_ack``.
 - ``snp_valid`` stays high, with the address unchanged, until ``snp_ack`` is high. Each port has one snoop at a time.
-- A snoop from a bank is offered only after every response that bank sent earlier to the same core has been delivered on ``rsp``.
+- A snoop from a bank is offered only after every response that bank sent earlier to the same core has been delivered on ``rsp``. A response that the bank sent after the snoop may be delivered before it.
 - The cores' copies are always clean, since every core write is written through to the controller.
 
 Rules the cores must keep
@@ -320,7 +320,7 @@ A write of 1 to ``FLUSH_CTRL[0]`` starts the four banks' walkers on the region f
 
 - Each walker visits the sets that the region touches, both ways of a set in one operation. A dirty line in the region is written back and invalidated. With the clean bit set, a clean line in the region is invalidated too. Either way, a coherent line's holders are snooped.
 - The walkers take the region, the window and the clean bit when the flush starts. Writing those registers during a flush changes only the next flush. A region whose base lies above its limit is empty, and the flush is done without writing anything back.
-- Within a window the walker goes ahead of new requests in its bank. After every window of ``FLUSH_WINDOW`` sets, the walker lets the requests that wait in its bank go first. It starts the next window when its bank has no waiting request, or after 8 requests, whichever comes first. A request that waits in a bank is therefore started before its walker has finished ``FLUSH_WINDOW`` + 1 further sets.
+- Within a window the walker goes ahead of new requests in its bank. A request may still start in a slot that the walker does not use, for example while the walker waits for a free write-back entry. After every window of ``FLUSH_WINDOW`` sets, the walker lets the requests that wait in its bank go first. It starts the next window when its bank has no waiting request, or after 8 requests, whichever comes first. A request that waits in a bank is therefore started before its walker has finished ``FLUSH_WINDOW`` + 1 further sets.
 - A request to the set under the walker waits until the walker has finished that set. A request to a line in a bank's write-back buffer waits until the line has left the buffer.
 - Flush done (``STATUS[2]``) is set when every walker has finished, every bank's snoop count is zero, every bank's write-back buffer is empty, and the top's write-back queue and outstanding-write table are empty, so that every written-back line has its B. Lines evicted before the flush count too.
 - Requests go on during a flush. A line written during the flush may be dirty again when the flush ends.
@@ -383,12 +383,14 @@ Both resets are asserted asynchronously and released synchronously inside the co
 - All cache contents are discarded. The tags are cleared (256 cycles) and the mode table is cleared to uncached (512 cycles). The two clears run together.
 - While ``rst_core_n`` is low and until both clears are done, every ``coreN_req_ready`` is low, ``rsp_valid`` and ``snp_valid`` are low, the memory port offers nothing, and ``mem_bready`` and ``mem_rready`` are low.
 - ``coreN_req_ready`` rises at most 520 ``clk_core`` rising edges after the first edge at which ``rst_core_n`` is high. A request held on a port from that first edge is taken in the first cycle that ``req_ready`` is high.
-- Mode-table commands and flush starts are held until both clears are done. Other registers can be read and written from the third edge after reset.
-- A register command is in flight from the ``clk_reg`` edge at which the port takes ``reg_req`` until ``reg_ack`` rises at the pin. A command in flight when ``rst_core_n`` is asserted is performed again after the reset, once, and acknowledged then. ``reg_ack`` stays low until that happens. The registers hold their reset values before it is performed.
+- Mode-table commands and flush starts are held until both clears are done. Other registers can be read and written from the 33rd edge after reset.
+- The register side sees a core reset through a two-stage synchronizer. It may still start a command or raise ``reg_ack`` at the first two ``clk_reg`` edges after ``rst_core_n`` falls, and at the third where the synchronizer's first stage goes metastable. It acts on the reset from the next edge.
+- A register command is in flight from the ``clk_reg`` edge at which the port takes ``reg_req`` until ``reg_ack`` rises at the pin. A command in flight when the register side sees the reset is performed again after the reset, once, and acknowledged then. ``reg_ack`` stays low until that happens. The registers hold their reset values before it is performed.
+- A command whose ``reg_ack`` rises in those first edges was performed before the reset and is not performed again, so the registers hold their reset values after it.
 
 ``rst_reg_n``
 ~~~~~~~~~~~~~
 
 - The register port is reset alone. ``reg_ack`` is low while ``rst_reg_n`` is low and in the two ``clk_reg`` cycles after it. Core traffic, flushes and memory traffic go on.
-- A command that the core side had taken before ``rst_reg_n`` was asserted is performed whole, and its acknowledge is discarded. A command that it had not taken is not performed. The core side takes a command at the latest one ``clk_reg`` cycle and three ``clk_core`` edges after ``reg_req`` rises. A mode-table write is therefore either done whole or not at all.
-- After the register side leaves reset, a new command can start at once.
+- The core side sees the register reset through a two-stage synchronizer, at the second ``clk_core`` edge after ``rst_reg_n`` falls and at the third where the first stage goes metastable. A command that the core side takes before it sees the reset is performed whole, and its acknowledge is discarded. A command that it has not taken by then is not performed. The core side takes a command at the latest one ``clk_reg`` cycle and four ``clk_core`` edges after ``reg_req`` rises, the fourth counting a metastable first stage. A mode-table write is therefore either done whole or not at all.
+- After the register side leaves reset, a new command can start at once. A ``reg_req`` that is high when the two ``clk_reg`` cycles end, also one held through the reset, is taken as a new command.

@@ -114,11 +114,11 @@ The bank's ports are declared in its RTL, so its LEF and RTL agree. Directions a
    * - ``rsp_``
      - ``rsp_valid``, ``rsp_core``, ``rsp_snoop``, ``rsp_last``, ``rsp_id``, ``rsp_data`` out, ``rsp_credit`` in
      - 137 out, 4 in
-     - the bank's output register offers one message, in order, and holds it until core port ``rsp_core`` takes it by raising ``rsp_credit[rsp_core]`` in the same cycle. The take frees one slot of the response FIFO. A snoop message has ``rsp_snoop`` set and the line address in ``rsp_data[31:0]``. A read's second beat is offered in the cycle after its first is taken
+     - the bank's output register offers one message, in order, and holds it until core port ``rsp_core`` takes it by raising ``rsp_credit[rsp_core]`` in the same cycle. The take frees one slot of the response FIFO. A snoop message has ``rsp_snoop`` set and the line address in ``rsp_data[31:0]``. A read's second beat is offered in the cycle after its first is taken. ``rsp_last`` is set on a read's second beat, on a write's answer and on a snoop message
    * - ``mode_``
      - ``mode_valid``, ``mode_page`` out, ``mode_ack``, ``mode_value`` in
      - 15 out, 3 in
-     - request held until a one-cycle ``mode_ack`` that carries the mode
+     - request held until a one-cycle ``mode_ack`` that carries the mode. A miss with ``addr[31:26]`` not zero makes no lookup
    * - ``rd_``
      - ``rd_valid``, ``rd_addr`` out, ``rd_ready``, ``rd_data_valid``, ``rd_data_last``, ``rd_data`` in
      - 33 out, 131 in
@@ -126,7 +126,7 @@ The bank's ports are declared in its RTL, so its LEF and RTL agree. Directions a
    * - ``wb_``
      - ``wb_valid``, ``wb_uncached``, ``wb_last``, ``wb_addr``, ``wb_data`` out, ``wb_ready``, ``wb_done`` in
      - 163 out, 2 in
-     - valid/ready per beat. A write-back is 2 beats with ``wb_last`` on the second. An uncached write is one beat at its 16-byte address. ``wb_done`` pulses at the B of this bank's uncached write
+     - valid/ready per beat. A write-back is 2 beats with ``wb_last`` on the second. An uncached write is one beat at its 16-byte address. ``wb_done`` pulses at the B of this bank's uncached write. Both beats of a write-back carry the line address, and an uncached write's one beat has ``wb_last`` set
    * - ``ack_``
      - ``ack_valid`` in
      - 4 in
@@ -194,8 +194,8 @@ Resets
 What a reset does at the ports, and the cycle at which the core ports become ready, are specified in *Interface of the L2 controller*, section Resets. Internally:
 
 - Each clock has one ``reset_sync`` at the top. It asserts its reset asynchronously and releases it on the clock. The core-domain reset goes to the banks as ``rst_n``, a timed net.
-- The ``csr``/``reg_port`` crossing carries each domain's reset state to the other as a flag, set asynchronously and cleared synchronously. The holding registers of the crossing are not reset, so command fields and read data survive the other domain's reset.
-- After a core reset, ``csr`` takes a command only once it has seen ``reg_req`` low, and ``reg_port`` sends again a command that the core reset interrupted.
+- The ``csr``/``reg_port`` crossing carries each domain's reset state to the other through a ``sync_2ff`` of the receiving clock, whose D pin takes a flop of the sending clock. The register side sends its ``reset_sync`` output, which stays low for at least one ``clk_reg`` cycle. The core side sends ``core_ready``, which its reset clears and which rises 32 ``clk_core`` cycles after the reset ends, so that the register side cannot miss a core reset and has dropped any request it raised before seeing it. Neither flag reaches logic of the other clock without passing the synchronizer. The holding registers of the crossing are not reset, so command fields and read data survive the other domain's reset.
+- After a core reset, ``csr`` takes a command only once ``core_ready`` is high and it has seen the request low, and ``reg_port`` sends again a command that the core reset interrupted.
 - After ``rst_core_n`` the four walkers clear their tags, one set a cycle, while ``mode_table`` clears its rows to uncached, one row a cycle. The five clears run together.
 - Every core port's ``req_ready`` stays low until all five clear-done flags (four ``flush_clear_done`` and the mode-table done) are set. ``csr`` holds mode-table commands and flush starts until the same point, so no flush can reach a walker during its clear.
 
@@ -224,9 +224,9 @@ Latency and throughput budget
    * - spine crossing into the core response register
      - 7
 
-The first beat is at the core pin after 7 edges. The latency bound of 11 cycles (section Verification) leaves four cycles for registers that placement may add. A read hit that snoops takes the same path, since its beats do not wait for the acknowledge. The plan allowed a write hit that snoops 10 cycles plus the core's acknowledge delay. The RTL takes 13 cycles with an acknowledge in the cycle after the snoop is seen (measured by the bench's ``test=latency`` run), because the answer is sent from the miss engine once the snoop jobs are queued and the count is zero. No placement register may be added to the snoop loop. This latency has no bound in the requirements and is listed as a known weakness.
+The first beat is at the core pin after 7 edges. The latency bound of 11 cycles (section Verification) leaves four cycles for registers that placement may add. A read hit that snoops takes the same path, since its beats do not wait for the acknowledge. The plan allowed a write hit that snoops 10 cycles plus the core's acknowledge delay. The RTL takes 13 cycles with an acknowledge in the cycle after the snoop is seen (measured by the bench's ``test=latency`` run), because the answer is sent from the miss engine once the snoop jobs are queued and the count is zero. No placement register may be added to the snoop loop. A write hit that snoops is an uncontended hit whose first beat is its answer, so it misses the requirements' bound of 11 cycles by 2. This is listed as a known weakness.
 
-Each bank returns a line every 2 cycles, which is 16 B a cycle. Four banks give 64 B a cycle, and each core response port then carries one beat every cycle. The core port takes a message from a lane in the same cycle as it is offered, so a single bank can also feed a single core at a beat a cycle. The take crosses the spine back to the bank in the cycle it is made, which is the second crossing of that cycle, as on the request side. One stalled core therefore holds up its lane for the other cores until it takes the message. The throughput figure is measured with each core streaming consecutive lines, which interleave over the four banks.
+Each bank returns a line every 2 cycles, which is 16 B a cycle. Four banks give 64 B a cycle, and each core response port then carries one beat every cycle. The core port takes a message from a lane in the same cycle as it is offered, so a single bank can also feed a single core at a beat a cycle. The take crosses the spine back to the bank in the cycle it is made, which is the second crossing of that cycle, as on the request side. One stalled core therefore holds up its lane for the other cores until it takes the message. The throughput figure is measured with each core streaming consecutive lines, whatever line each stream starts from, which interleave over the four banks.
 
 Clocks, modes and timing
 ------------------------
@@ -437,7 +437,7 @@ A Python reference model is written from this specification and the interface no
      - at most 4,600, measured as in *Interface of the L2 controller*, section Flush
      - ``test=flush``
    * - ``hit_latency_cycles``
-     - at most 11, core request pin to first response beat
+     - at most 11, core request pin to first response beat, over every uncontended hit except a write hit that snoops, which takes 13 cycles and misses the bound
      - ``test=latency``
 
 Sign-off is the ``signoff`` command, configured for each level. ``l2c_bank`` is signed off first, then ``l2c`` with the four banks as hardened blocks. The project's own scripts cover what the command does not measure:

@@ -92,10 +92,10 @@ modes = ["func"]
 reason = "asynchronous reset pins, released by one reset_sync in each clock domain"
 
 [[crossing]]
-scheme = "other"
-from = ["u_reset_core.stage2", "u_reset_reg.stage2"]
+scheme = "synchroniser"
+from = ["u_reset_reg.stage2", "u_csr.core_ready"]
 modes = ["func"]
-reason = "each domain's reset state reaches the other as a flag, set asynchronously through its reset and cleared through the sync_2ff stages"
+reason = "each domain's reset state, a flop of its own clock, reaches the other domain's logic only through sync_2ff"
 
 # REGISTER HANDSHAKE
 [[crossing]]

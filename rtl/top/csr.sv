@@ -4,7 +4,8 @@ module csr
 (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             register_rst_n,    // clk_reg domain reset, carried here as a flag
+  input  logic             register_rst_n,    // clk_reg flop, low while the register side is in reset
+  output logic             core_ready,        // low while this side is in reset and for 32 cycles after
 
   // COMMAND FROM THE REGISTER PORT
   input  logic             request_level,     // clk_reg flop
@@ -58,6 +59,7 @@ module csr
 
   // CROSSINGS
   logic request_seen;
+  logic register_ready;
   logic register_in_reset;
 
   sync_2ff u_request_sync (
@@ -67,19 +69,37 @@ module csr
     .q(request_seen)
   );
 
-  sync_2ff #(
-    .RESET_VALUE(1'b1)
-  ) u_register_reset_flag (
+  // The register side stays in reset for at least one clk_reg cycle, four of clk_core, so this
+  // synchronizer cannot miss it.
+  sync_2ff u_register_ready_sync (
     .clk(clk),
-    .rst_n(register_rst_n),
-    .d(1'b0),
-    .q(register_in_reset)
+    .rst_n(rst_n),
+    .d(register_rst_n),
+    .q(register_ready)
   );
+
+  assign register_in_reset = ~register_ready;
+
+  // CORE RESET STRETCH
+  // Hold core_ready low for 32 cycles after the reset, eight clk_reg cycles. The register side then sees every
+  // core reset, and a request that it raised before seeing one has fallen again before this side arms.
+  logic [4:0] ready_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_count <= '0;
+      core_ready <= 1'b0;
+    end else begin
+      if (~&ready_count) begin
+        ready_count <= ready_count + 5'd1;
+      end
+      core_ready <= &ready_count;
+    end
+  end
 
   // HANDSHAKE
   state_t     state;
   state_t     state_next;
-  logic [1:0] sync_fill;
   logic       armed;
   logic       discard;
   logic       take;
@@ -88,7 +108,6 @@ module csr
   logic       flush_go;
   logic       mode_go;
 
-  // The synchronizer shows zero for two edges after reset, so a low request only counts after that.
   assign take = state == IDLE & armed & request_seen & ~register_in_reset;
   assign write_take = take & command_write;
   assign flush_go = command_addr == ADDR_FLUSH_CTRL & command_wdata[0] & ~flush_busy;
@@ -130,14 +149,12 @@ module csr
     if (!rst_n) begin
       state <= IDLE;
       ack_level <= 1'b0;
-      sync_fill <= '0;
       armed <= 1'b0;
       discard <= 1'b0;
     end else begin
       state <= state_next;
       ack_level <= state_next == ACKNOWLEDGE;
-      sync_fill <= {sync_fill[0], 1'b1};
-      armed <= ~take & (armed | (sync_fill[1] & ~request_seen & ~register_in_reset));
+      armed <= ~take & (armed | (core_ready & ~request_seen & ~register_in_reset));
       discard <= state_next != IDLE & (discard | register_in_reset);
     end
   end

@@ -244,6 +244,7 @@ module l2c
   logic [7:0]              command_addr;
   logic [31:0]             command_wdata;
   logic                    ack_level;
+  logic                    core_ready;
   logic [31:0]             read_data;
 
   // CORE PORTS
@@ -594,6 +595,7 @@ module l2c
     .clk(clk_core),
     .rst_n(rst_core_sync_n),
     .register_rst_n(rst_reg_sync_n),
+    .core_ready(core_ready),
     .request_level(request_level),
     .command_write(command_write),
     .command_addr(command_addr),
@@ -623,7 +625,7 @@ module l2c
   reg_port u_reg_port (
     .clk(clk_reg),
     .rst_n(rst_reg_sync_n),
-    .core_rst_n(rst_core_sync_n),
+    .core_ready(core_ready),
     .reg_req(reg_req),
     .reg_write(reg_write),
     .reg_addr(reg_addr),

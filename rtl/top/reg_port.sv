@@ -2,7 +2,7 @@
 module reg_port (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        core_rst_n,        // clk_core domain reset, carried here as a flag
+  input  logic        core_ready,        // clk_core flop, low while the core side is in reset and just after
 
   // REGISTER PINS
   input  logic        reg_req,
@@ -23,6 +23,7 @@ module reg_port (
 
   // CROSSINGS
   logic ack_seen;
+  logic core_seen_ready;
   logic core_in_reset;
 
   sync_2ff u_ack_sync (
@@ -32,14 +33,14 @@ module reg_port (
     .q(ack_seen)
   );
 
-  sync_2ff #(
-    .RESET_VALUE(1'b1)
-  ) u_core_reset_flag (
+  sync_2ff u_core_ready_sync (
     .clk(clk),
-    .rst_n(core_rst_n),
-    .d(1'b0),
-    .q(core_in_reset)
+    .rst_n(rst_n),
+    .d(core_ready),
+    .q(core_seen_ready)
   );
+
+  assign core_in_reset = ~core_seen_ready;
 
   // HANDSHAKE
   logic [1:0] sync_fill;
