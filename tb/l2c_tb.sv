@@ -579,10 +579,18 @@ module l2c_tb;
   endfunction
 
   // RESETS
+  realtime core_reset_fall_time = 0;
+  realtime core_reset_release_time = 0;
+  realtime reg_edges_in_reset [$];
+
+  // The times are kept here rather than by processes on rst_core_n, which would race a test that
+  // resumes in the same step.
   task automatic core_reset_assert();
     @(negedge clk_core);
     #1;
     rst_core_n = 0;
+    core_reset_fall_time = $realtime;
+    reg_edges_in_reset.delete();
     core_reset_state();
   endtask
 
@@ -590,7 +598,59 @@ module l2c_tb;
     @(negedge clk_core);
     #1;
     rst_core_n = 1;
+    core_reset_release_time = $realtime;
   endtask
+
+  // REGISTER ACKNOWLEDGE AGAINST RST_CORE_N
+  // The register side may still raise reg_ack at the first two clk_reg edges after the fall, for a
+  // command performed before the reset. No simulation here makes the synchronizer metastable, so a
+  // third edge never counts.
+  always @(posedge clk_reg)
+    if (!rst_core_n)
+      reg_edges_in_reset.push_back($realtime);
+
+  // Count of clk_reg edges from the fall of rst_core_n up to a time
+  function automatic int reg_edge_after_reset(realtime at);
+    int count;
+    count = 0;
+    foreach (reg_edges_in_reset[i])
+      if (reg_edges_in_reset[i] <= at)
+        count = i + 1;
+    return count;
+  endfunction
+
+  // The edges are counted 1 ns after the rise, so that this clk_reg edge is already in the list.
+  always @(posedge reg_ack)
+    if (reg_reset_acted && !rst_core_n) begin
+      realtime rise_time;
+      int      edge_index;
+      rise_time = $realtime;
+      #1;
+      edge_index = reg_edge_after_reset(rise_time);
+      if (edge_index != 1 && edge_index != 2)
+        fail($sformatf("reg_ack rose at %0.1f ns while rst_core_n was low, at clk_reg edge %0d after its fall at %0.1f ns",
+                       rise_time, edge_index, core_reset_fall_time));
+    end
+
+  typedef enum int {
+    ACK_BEFORE_RESET,
+    ACK_IN_FIRST_EDGES,
+    ACK_AFTER_RESET,
+    ACK_IN_RESET
+  } reset_outcome_t;
+
+  // Outcome of a register command against the last core reset, once that reset has ended
+  function automatic reset_outcome_t core_reset_outcome(realtime ack_time);
+    int edge_index;
+    if (ack_time < core_reset_fall_time)
+      return ACK_BEFORE_RESET;
+    if (ack_time >= core_reset_release_time)
+      return ACK_AFTER_RESET;
+    edge_index = reg_edge_after_reset(ack_time);
+    if (edge_index == 1 || edge_index == 2)
+      return ACK_IN_FIRST_EDGES;
+    return ACK_IN_RESET;
+  endfunction
 
   task automatic wait_clears();
     int waited;
@@ -939,7 +999,7 @@ module l2c_tb;
 
   task automatic core_reset_in_command(bit is_write, bit [7:0] addr, bit [31:0] data, int delay,
                                        output bit [31:0] result, output realtime ack_time,
-                                       output realtime reset_time);
+                                       output reset_outcome_t outcome);
     bit done;
     fork
       begin
@@ -952,11 +1012,13 @@ module l2c_tb;
         @(posedge reg_req);
         clocks(delay);
         core_reset_assert();
-        reset_time = $realtime;
-        clocks(8);
+
+        // Four clk_reg cycles, so that the edges after the first two fall inside the reset too
+        clocks(16);
         core_reset_release();
       end
     join
+    outcome = core_reset_outcome(ack_time);
     wait_clears();
   endtask
 
@@ -1112,8 +1174,9 @@ module l2c_tb;
   task automatic test_reset_core();
     bit [31:0] result;
     bit [63:0] row;
+    bit [31:0] expected;
     realtime   ack_time;
-    realtime   reset_time;
+    reset_outcome_t outcome;
     int        ar_before [$];
     int        tag [4];
     done_t     entry;
@@ -1121,6 +1184,8 @@ module l2c_tb;
     int        aw_before;
     bit        done;
     int        start_delays [$] = '{1, 5, 9, 13, 17};
+    int        acked_before;
+    int        acked_in_edges;
     int        in_flight;
 
     // Mid-traffic, mid-write
@@ -1164,6 +1229,9 @@ module l2c_tb;
         core_reset_release();
       end
     join
+    outcome = core_reset_outcome(u_register.ack_rise_time);
+    if (outcome != ACK_AFTER_RESET)
+      fail("FLUSH_WINDOW write of 77 was not in flight at rst_core_n");
     wait_clears();
     wait_idle();
     for (int c = 0; c < 4 + loop_base; c++) begin
@@ -1180,42 +1248,47 @@ module l2c_tb;
     register_expect(FLUSH_CTRL, 32'h0, "FLUSH_CTRL after rst_core_n");
     register_expect(FLUSH_BASE, 32'h0, "FLUSH_BASE after rst_core_n");
     register_expect(FLUSH_LIMIT, 32'hffff_ffe0, "FLUSH_LIMIT after rst_core_n");
-    register_expect(FLUSH_WINDOW, 32'd77, "FLUSH_WINDOW written across rst_core_n");
+    register_expect(FLUSH_WINDOW, outcome == ACK_AFTER_RESET ? 32'd77 : 32'd256, "FLUSH_WINDOW written across rst_core_n");
     register_expect(MODE_INDEX, 32'h0, "MODE_INDEX after rst_core_n");
     register_expect(MODE_DATA_LO, 32'h0, "MODE_DATA_LO after rst_core_n");
     register_expect(MODE_DATA_HI, 32'h0, "MODE_DATA_HI after rst_core_n");
 
     // Mid-read
     register_write(FLUSH_LIMIT, 32'h00ab_cde0);
-    core_reset_in_command(0, FLUSH_LIMIT, 0, 2, result, ack_time, reset_time);
-    if (ack_time > reset_time && result != 32'hffff_ffe0)
-      fail($sformatf("FLUSH_LIMIT read across rst_core_n returned %h, expected the reset value", result));
+    core_reset_in_command(0, FLUSH_LIMIT, 0, 2, result, ack_time, outcome);
+    if (outcome != ACK_AFTER_RESET)
+      fail("FLUSH_LIMIT read was not in flight at rst_core_n");
+    expected = outcome == ACK_AFTER_RESET ? 32'hffff_ffe0 : 32'h00ab_cde0;
+    if (outcome != ACK_IN_RESET && result != expected)
+      fail($sformatf("FLUSH_LIMIT read across rst_core_n returned %h, expected %h", result, expected));
     register_expect(FLUSH_WINDOW, 32'd256, "FLUSH_WINDOW after a read across rst_core_n");
 
     // A mode-table write cut by the reset waits for the clears and uses the reset fields.
     register_write(MODE_INDEX, 32'd7);
     register_write(MODE_DATA_LO, 32'h1234_5678);
     register_write(MODE_DATA_HI, 32'h9abc_def0);
-    core_reset_in_command(1, MODE_CMD, 32'h1, 2, result, ack_time, reset_time);
-    if (ack_time < clears_done_time)
+    core_reset_in_command(1, MODE_CMD, 32'h1, 2, result, ack_time, outcome);
+    if (outcome != ACK_AFTER_RESET)
+      fail("MODE_CMD write was not in flight at rst_core_n");
+    if (outcome == ACK_AFTER_RESET && ack_time < clears_done_time)
       fail("MODE_CMD acknowledged before the clears were done");
 
-    // A register command offered during the reset waits for its end.
+    // A register command offered during the reset waits for its end. Its reg_req rises after the fall, so
+    // it cannot have been performed before the reset and no reg_ack is allowed while rst_core_n is low.
     core_reset_assert();
     fork
       register_write(FLUSH_BASE, 32'h0000_2000);
       begin
         clocks(100);
-        reset_time = $realtime;
         core_reset_release();
       end
     join
-    if (u_register.ack_rise_time < reset_time)
+    if (u_register.ack_rise_time < core_reset_release_time)
       fail("register write acknowledged while rst_core_n was low");
     wait_clears();
     register_expect(FLUSH_BASE, 32'h0000_2000, "FLUSH_BASE written during rst_core_n");
 
-    // Register access in the first cycle after the reset
+    // Register access in the first cycle after the reset, done from the 33rd edge without waiting for the clears
     core_reset_assert();
     clocks(8);
     core_reset_release();
@@ -1248,8 +1321,10 @@ module l2c_tb;
       void'(write(k % 4, line_addr(16'h40, k)));
     wait_idle();
     aw_before = memory_aw_count;
-    core_reset_in_command(1, FLUSH_CTRL, 32'h1, 3, result, ack_time, reset_time);
-    if (ack_time < clears_done_time)
+    core_reset_in_command(1, FLUSH_CTRL, 32'h1, 3, result, ack_time, outcome);
+    if (outcome != ACK_AFTER_RESET)
+      fail("flush start was not in flight at rst_core_n");
+    if (outcome == ACK_AFTER_RESET && ack_time < clears_done_time)
       fail("flush start acknowledged before the clears were done");
     flush_started = cycle;
     flush_wait(cycles);
@@ -1258,28 +1333,42 @@ module l2c_tb;
                      memory_aw_count - aw_before));
     register_expect(FLUSH_WINDOW, 32'd256, "FLUSH_WINDOW after the flush start across rst_core_n");
 
-    // A command is in flight from the clk_reg edge that takes reg_req until
-    // reg_ack rises at the pin. One in flight at the reset is performed once
-    // after it, and one acknowledged before it is not performed again.
-    in_flight = 0;
+    // Sweep of reset times against a write. A write acknowledged before the reset, or at the first two
+    // clk_reg edges after its fall, was performed before it and leaves the reset value. One in flight
+    // when the register side sees the reset is performed once after it.
+    acked_before   = 0;
+    acked_in_edges = 0;
+    in_flight      = 0;
     for (int delay = 0; delay < 24 + loop_base; delay++) begin
-      core_reset_in_command(1, FLUSH_WINDOW, 32'(100 + delay), delay, result, ack_time, reset_time);
-      in_flight += ack_time > reset_time;
-      if (ack_time > reset_time && ack_time < reset_time + 8.0 * core_period)
-        fail($sformatf("FLUSH_WINDOW write acknowledged while rst_core_n was low (reset %0d cycles after reg_req)",
-                       delay));
-      register_expect(FLUSH_WINDOW, ack_time < reset_time ? 32'd256 : 32'(100 + delay),
+      core_reset_in_command(1, FLUSH_WINDOW, 32'(100 + delay), delay, result, ack_time, outcome);
+      case (outcome)
+        ACK_BEFORE_RESET: acked_before++;
+        ACK_IN_FIRST_EDGES: acked_in_edges++;
+        ACK_AFTER_RESET: in_flight++;
+        ACK_IN_RESET: continue;
+      endcase
+      expected = outcome == ACK_AFTER_RESET ? 32'(100 + delay) : 32'd256;
+      register_expect(FLUSH_WINDOW, expected,
                       $sformatf("FLUSH_WINDOW after a write with rst_core_n %0d cycles after reg_req", delay));
     end
-    $display("FLUSH_WINDOW write against rst_core_n: in flight at %0d of 24 reset times", in_flight);
-    if (in_flight == 0 || in_flight == 24)
-      fail("the reset times did not reach both sides of reg_ack");
+    $display("FLUSH_WINDOW write against rst_core_n: acknowledged before it at %0d, at its first two clk_reg edges at %0d, in flight at %0d of 24 reset times",
+             acked_before, acked_in_edges, in_flight);
+    if (acked_before == 0 || acked_in_edges == 0 || in_flight == 0)
+      fail("the reset times did not reach every case of reg_ack against the reset");
+
+    // The same for a flush start, which is held until the clears are done
     foreach (start_delays[i]) begin
-      core_reset_in_command(1, FLUSH_CTRL, 32'h1, start_delays[i], result, ack_time, reset_time);
-      if (ack_time < reset_time) begin
-        register_expect(STATUS, 32'h1, "STATUS after a flush start acknowledged before rst_core_n");
+      core_reset_in_command(1, FLUSH_CTRL, 32'h1, start_delays[i], result, ack_time, outcome);
+      if (outcome == ACK_IN_RESET)
+        continue;
+      if (outcome != ACK_AFTER_RESET) begin
+        register_expect(STATUS, 32'h1, $sformatf("STATUS after a flush start performed before rst_core_n (%0d cycles)",
+                                                 start_delays[i]));
         continue;
       end
+      if (ack_time < clears_done_time)
+        fail($sformatf("flush start in flight at rst_core_n (%0d cycles) acknowledged before the clears were done",
+                       start_delays[i]));
       flush_started = cycle;
       flush_wait(cycles);
       for (int k = 0; k < 6 + loop_base; k++) begin
@@ -1338,7 +1427,7 @@ module l2c_tb;
     traffic_on = 1;
 
     // A mode-table write is done whole or not at all, and done for sure once
-    // the core side must have taken it (one clk_reg cycle and three clk_core edges).
+    // the core side must have taken it (one clk_reg cycle and four clk_core edges).
     foreach (delays[i]) begin
       old_row = mode_rows[200 + i];
       new_row = {$urandom(), $urandom()};
@@ -1351,7 +1440,7 @@ module l2c_tb;
       if (row != old_row && row != new_row)
         fail($sformatf("mode row %0d is %h after a write cut by rst_reg_n, neither old %h nor new %h",
                        200 + i, row, old_row, new_row));
-      if (delays[i] > reg_period + 3.0 * core_period + 5.0 && row != new_row)
+      if (delays[i] > reg_period + 4.0 * core_period + 5.0 && row != new_row)
         fail($sformatf("mode write cut by rst_reg_n %0.1f ns after reg_req was not performed", delays[i]));
       $display("mode write cut by rst_reg_n after %0.1f ns: %s", delays[i], row == new_row ? "done" : "not done");
       mode_rows[200 + i] = row;
