@@ -30,7 +30,7 @@ Each figure names where it comes from: a bench run of `signoff run signoff/l2c.t
 |---|---|---|---|
 | Hit throughput | at least 64 B a cycle | 64.0 B a cycle | bench `test=workload` |
 | Flush of a fully dirty coherent cache | at most 4,600 cycles | 4,134 cycles | bench `test=flush` |
-| Hit latency, request pin to first beat | at most 11 cycles | 7 cycles, read hit that snoops included | bench `test=latency` |
+| Hit latency, request pin to first beat | at most 11 cycles | 7 cycles, read hit that snoops included; a write hit that snoops takes 13 cycles and misses the bound | bench `test=latency` |
 | Core ports ready after `rst_core_n` | at most 520 edges | 516 edges | `make reset-x` |
 | Setup, slow 1.08 V 125 C, aged, 5% OCV | slack at least 0 | bank +0.258 ns; top +0.123 ns; flat +0.160 ns | run 45, run 46 (`signoff run`), `make flat-timing` |
 | Hold, slow and fast | slack at least 0 | bank +0.135 / +0.078 ns; top +0.238 / +0.050 ns; flat +0.135 / +0.050 ns | run 45, run 46, `make flat-timing` |
@@ -54,7 +54,7 @@ Each figure names where it comes from: a bench run of `signoff run signoff/l2c.t
 
 Known weaknesses, besides the open rows above:
 
-- A write hit that snoops is answered 13 cycles after its request with an acknowledge in the cycle after the snoop, 2 cycles more than the plan allowed. The requirements set no bound on it.
+- A write hit that snoops misses the requirements' hit bound of 11 cycles. It is an uncontended hit whose first beat is its answer, and it is answered 13 cycles after its request with an acknowledge in the cycle after the snoop. The bench figure `hit_latency_cycles` leaves this case out.
 - The top is 30% above its cell estimate and the bank 15% below it at the largest accepted `WB_ENTRIES` ([runs/synthesis_first.rst](runs/synthesis_first.rst)).
 - The four-state reset check runs Icarus on the RTL as Yosys's read_slang elaborates it, because Icarus 13 rejects the RTL's indexed packed struct arrays.
 - The protocol models give each core its own lane credits, where the RTL shares the bank's response FIFO ([doc/models.rst](doc/models.rst), What the models leave out).
