@@ -141,7 +141,7 @@ endef
 
 # The signed bank is the ECO's database. Its views are written from the sign-off extraction of that database.
 BANK_SIGNED := 8_eco
-TOP_SIGNED := 9_eco
+TOP_SIGNED := 10_eco
 $(eval $(call eco_round,$(BANK),l2c_bank,6_final,7_eco,BANK_SETTINGS,BANK_STREAM))
 # The repair round's detailed route lengthened a net that it had not changed, past the slew limit (net727, run 41),
 # so an upsize round follows on sign-off's extraction here too.
@@ -238,6 +238,9 @@ $(eval $(call eco_round,$(TOP),l2c,7_eco,8_eco,TOP_SETTINGS,TOP_STREAM,flow/lib/
 # The repair round met setup on its own estimate and missed on sign-off's extraction (top run 46), so a round that
 # sizes cells on that extraction follows.
 $(eval $(call eco_round,$(TOP),l2c,8_eco,9_eco,TOP_SETTINGS,TOP_STREAM,flow/lib/eco_size_setup.tcl))
+# The rebuilt tree clocked the read-data registers of u_mem_arb over 0.5 ns before the mean of the port registers
+# (top run 48), so a round that delays their branch follows.
+$(eval $(call eco_round,$(TOP),l2c,9_eco,10_eco,TOP_SETTINGS,TOP_STREAM,flow/lib/eco_port_skew.tcl))
 
 top-eco: $(TOP)/$(TOP_SIGNED).gds
 top-cts: $(TOP)/4_cts.odb
