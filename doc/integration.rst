@@ -3,7 +3,7 @@ Integration notes
 
 ``l2c`` is delivered as one hardened block that contains four placed copies of the partition ``l2c_bank``. The chip places it as a macro between the four cores and the SDRAM controller. These notes give what the chip sees at the block's edge, what it must add, and what we hand over. The design is in *Specification of the L2 controller*, and every port, register and transfer rule is in *Interface of the L2 controller*.
 
-Measured figures come from bank run 45 (``8_eco``) and top run 46 (``9_eco``, built on run 45's views), each named where it is used. Both end SIGNOFF PASS there, at ``--release`` too.
+Measured figures come from bank run 47 (``8_eco``, which repeats run 45 exactly) and top run 49 (``10_eco``, built on run 47's views), each named where it is used. Both end SIGNOFF PASS there.
 
 Outline and pins
 ----------------
@@ -16,10 +16,10 @@ Outline and pins
      - From
    * - ``l2c``
      - 4,065.6 x 2,710.26 um
-     - top run 46
+     - top run 49
    * - ``l2c_bank``
      - 1,688.16 x 847.56 um
-     - bank run 45
+     - bank run 47
 
 The top's LEF obstructs every layer that the block uses, Metal1 to TopMetal2, over the whole outline (``write_abstract_lef -bloat_occupied_layers``). Chip signals therefore route around the block.
 
@@ -88,16 +88,16 @@ Clocks
      - Slow
      - Fast
    * - ``clk_core`` of ``l2c``
-     - 2.138 to 3.208 ns
-     - 0.914 to 1.351 ns
+     - 2.017 to 3.202 ns
+     - 0.883 to 1.329 ns
    * - ``clk_reg`` of ``l2c``
-     - 0.869 to 0.890 ns
-     - 0.360 to 0.371 ns
+     - 0.900 to 0.927 ns
+     - 0.377 to 0.393 ns
    * - ``clk_core`` of ``l2c_bank``
      - 1.260 to 2.214 ns
      - 0.548 to 0.910 ns
 
-Our insertion check (``make insertion-delay``) reads the top flat, from sign-off's netlists and extraction of top run 46 and bank run 45, and the bank from its signed database, with the flow's extraction at slow and sign-off's at fast. Each figure counts from the clock port, driven by ``sg13g2_buf_8``, with the corner's late derates. The check judges the slow corner against the 5.0 ns and 2.7 ns caps.
+Our insertion check (``make insertion-delay``) reads the top flat, from sign-off's netlists and extraction of top run 49 and bank run 47, and the bank from its signed database, with the flow's extraction at slow and sign-off's at fast. Each figure counts from the clock port, driven by ``sg13g2_buf_8``, with the corner's late derates. The check judges the slow corner against the 5.0 ns and 2.7 ns caps.
 
 Resets
 ------
@@ -118,7 +118,7 @@ Resets
      - Only the register port is reset. Core traffic, flushes and memory traffic go on. ``reg_ack`` is low.
      - ``reg_ack`` stays low for two ``clk_reg`` cycles. The requester may raise ``reg_req`` at once, and the port takes it after those two cycles. A command that the core side takes before it sees the reset, at the second or third ``clk_core`` edge, is performed whole and its acknowledge is discarded. One that it has not taken by then is not performed, so a mode-table write is done whole or not at all.
 
-After ``rst_core_n`` every register is zero, except ``FLUSH_LIMIT`` (``0xFFFFFFE0``) and ``FLUSH_WINDOW`` (256). The bench's ``test=reset_core`` and ``test=reset_reg`` runs assert each reset alone in mid-traffic and in mid-register-access and access the block in the first cycle after it. Both passed in sign-off's gate-level simulation of the final netlist of top run 46.
+After ``rst_core_n`` every register is zero, except ``FLUSH_LIMIT`` (``0xFFFFFFE0``) and ``FLUSH_WINDOW`` (256). The bench's ``test=reset_core`` and ``test=reset_reg`` runs assert each reset alone in mid-traffic and in mid-register-access and access the block in the first cycle after it. Both passed in sign-off's gate-level simulation of the final netlist of top run 49.
 
 Port budgets
 ------------
@@ -208,16 +208,16 @@ Power
      - From
    * - Power of one bank on the workload, typical corner
      - 13.66 mW
-     - bank run 45
+     - bank run 47
    * - Power of the block on the workload, typical corner
-     - 69.29 mW, an estimate
-     - top run 46
+     - 69.78 mW, an estimate
+     - top run 49
    * - Static IR drop in the bank, from its TopMetal1 pins
      - 0.037% (limit 1.5%)
-     - bank run 45
+     - bank run 47
    * - Static IR drop in the top, from its TopMetal2 pins
-     - 0.027% (limit 1.5%), an estimate
-     - top run 46
+     - 0.039% (limit 1.5%), an estimate
+     - top run 49
 
 The workload is sustained hits from all four cores. The bank's figure is that of ``u_bank0`` in the top's workload, and the top counts all four copies at it, so the block's power and the top's drop are estimates. Power at slow and fast is not on record.
 
@@ -227,7 +227,7 @@ The chip's grid must therefore:
 
 - join VDD and VSS to the end of every TopMetal2 strap on the block's west and east edges,
 - count in its own budget the drop up to those ends and along each strap to the die's middle, about 2 mm in, for which we have no figure,
-- carry the block's current, about 58 mA at 1.20 V on the workload, an estimate from top run 46's power.
+- carry the block's current, about 58 mA at 1.20 V on the workload, an estimate from top run 49's power.
 
 What the chip must add
 ----------------------
@@ -235,12 +235,12 @@ What the chip must add
 Metal fill and density
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The flow places plain filler cells and draws no metal fill. The block's sign-off runs the kit's DRC decks without their density rules, which its configuration leaves off for a block without fill, and every DRC run notes that density was not checked (bank run 45, top run 46). The chip must fill every metal layer over the block's outline as over the rest of the die, and check the density rules on the merged layout. Our extraction has no fill, so the capacitance that fill adds to the block's wires is outside our timing.
+The flow places plain filler cells and draws no metal fill. The block's sign-off runs the kit's DRC decks without their density rules, which its configuration leaves off for a block without fill, and every DRC run notes that density was not checked (bank run 47, top run 49). The chip must fill every metal layer over the block's outline as over the rest of the die, and check the density rules on the merged layout. Our extraction has no fill, so the capacitance that fill adds to the block's wires is outside our timing.
 
 Antenna protection
 ~~~~~~~~~~~~~~~~~~
 
-Inside the block, the kit's antenna check passes at both levels (bank run 45, top run 46). Our stricter deck, which gives no credit to a diode that only a higher metal joins, finds 67 markers on the top of run 46, none over the ratio of 220 that it allows.
+Inside the block, the kit's antenna check passes at both levels (bank run 47, top run 49). Our stricter deck, which gives no credit to a diode that only a higher metal joins, finds 54 markers on the top of run 49, none over the ratio of 220 that it allows.
 
 At the block's edge:
 
@@ -263,7 +263,7 @@ The design is full scan with 20 chains, each on its own ``scan_in`` and ``scan_o
    * - 0 to 2
      - the top
      - ``clk_core``
-     - 1,395, 1,396, 1,396
+     - 1,397, 1,397, 1,397
    * - 3
      - the top
      - ``clk_reg``
@@ -285,7 +285,7 @@ The design is full scan with 20 chains, each on its own ``scan_in`` and ``scan_o
      - ``clk_core``
      - as ``u_bank0``
 
-The chains hold 20,203 flops in all, and our scan shift simulation shifts through every chain on both levels' final netlists (runs 45 and 46). A shift of the longest chain takes 1,396 cycles.
+The chains hold 20,207 flops in all, and our scan shift simulation shifts through every chain on both levels' final netlists (runs 47 and 49). A shift of the longest chain takes 1,397 cycles.
 
 Shift rules:
 
@@ -324,7 +324,7 @@ A core that breaks them can stall its bank and, through the shared lanes, the ot
 Hand-off files
 --------------
 
-``make release`` writes ``build/l2c/release/`` and ``build/l2c_bank/release/`` from each level's signed database, the ECO round named by ``TOP_SIGNED`` and ``BANK_SIGNED`` in ``flow/flow.mk`` (``9_eco`` for the top and ``8_eco`` for the bank). It packs what the flow has built and starts no flow stage, so ``make signoff`` builds both levels first. A part is written again when the content of its inputs changes.
+``make release`` writes ``build/l2c/release/`` and ``build/l2c_bank/release/`` from each level's signed database, the ECO round named by ``TOP_SIGNED`` and ``BANK_SIGNED`` in ``flow/flow.mk`` (``10_eco`` for the top and ``8_eco`` for the bank). It packs what the flow has built and starts no flow stage, so ``make signoff`` builds both levels first. A part is written again when the content of its inputs changes.
 
 .. list-table:: Release folder of the top
    :header-rows: 1

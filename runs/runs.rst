@@ -122,8 +122,8 @@ Each row is one run of the flow that decided something, in order. Setup is at th
      - -0.63
      - -1.3
      - +0.07 / +0.04
-     - 
-     - 
+     -
+     -
      - 612,378
      - Top first pass
    * - 12
@@ -133,18 +133,18 @@ Each row is one run of the flow that decided something, in order. Setup is at th
      - -34.4
      - -0.58 / -0.63
      - 4,513
-     - 
+     -
      - 612,774
      - Top first pass
    * - 13
      - ``l2c``
      - detailed route, stopped at iteration 12 at the session's end
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
      - 3,501
-     - 
+     -
      - Top first pass
    * - 14
      - ``l2c_bank``
@@ -155,7 +155,7 @@ Each row is one run of the flow that decided something, in order. Setup is at th
      - 0
      - 0
      - 399,930
-     - 
+     -
    * - 15
      - ``l2c_bank``
      - ECO on run 14
@@ -165,7 +165,7 @@ Each row is one run of the flow that decided something, in order. Setup is at th
      - 0
      - 0
      - 405,863
-     - 
+     -
    * - 16
      - ``l2c_bank``
      - run 14's flow rebuilt on a new machine, final, views, ``signoff run``: SIGNOFF OPEN
@@ -476,3 +476,33 @@ Each row is one run of the flow that decided something, in order. Setup is at th
      - 0
      - 643,911
      - Closure fixes
+   * - 47
+     - ``l2c_bank``
+     - rebuilt by ``make signoff-bank`` from an empty ``build/`` to ``8_eco`` and its views, the same database as run 45; ``signoff run --record``: SIGNOFF PASS, 29 checks
+     - +0.258
+     - 0
+     - +0.135 / +0.078
+     - 0
+     - 0
+     - 421,035
+     - Register crossing and the rebuilt top
+   * - 48
+     - ``l2c``
+     - rebuilt by ``make top-eco`` from synthesis with the register-crossing RTL on run 47's views, through ``9_eco``; ``signoff run --record``: one item of clocks failed, port skew 0.5646 ns at slow (35 of 2,414 port registers), stopped in DRC
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - Register crossing and the rebuilt top
+   * - 49
+     - ``l2c``
+     - run 48 with a port-skew round (``10_eco``) that makes one clock buffer a delay cell; ``signoff run --record``: SIGNOFF PASS, 30 checks, levels included; trunk rule 3 segments off Metal4 and Metal5 at that cell
+     - +0.227
+     - 0
+     - +0.235 / +0.090
+     - 0
+     - 0
+     - 649,699
+     - Register crossing and the rebuilt top

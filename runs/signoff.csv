@@ -2,19 +2,19 @@ name,figure,value
 l2c,bench_flush_cycles,4134
 l2c,bench_hit_bytes_per_cycle,64
 l2c,bench_hit_latency_cycles,7
-l2c,cell_area_um2,643911
+l2c,cell_area_um2,649699
 l2c,core_area_um2,1.0727e+07
 l2c,die_area_um2,1.10188e+07
-l2c,excepted_endpoints,2153
+l2c,excepted_endpoints,2160
 l2c,exceptions,12
-l2c,hold_slack_ns,0.049926
+l2c,hold_slack_ns,0.089958
 l2c,max_delays_ns,10
 l2c,period_ns,10
-l2c,power_mw,69.2881
-l2c,setup_slack_ns,0.122863
-l2c,synth_cells,19160
-l2c,timed_endpoints,23596
-l2c,wire_length_um,9.34442e+06
+l2c,power_mw,69.7827
+l2c,setup_slack_ns,0.227366
+l2c,synth_cells,18717
+l2c,timed_endpoints,23626
+l2c,wire_length_um,9.3423e+06
 l2c_bank,bench_flush_cycles,4134
 l2c_bank,bench_hit_bytes_per_cycle,64
 l2c_bank,bench_hit_latency_cycles,7

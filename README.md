@@ -10,21 +10,20 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 
 ## Status
 
-Both levels end SIGNOFF PASS (bank run 45, top run 46), and every own check passes. The bank was rebuilt by `make` from its tree stage and the top from its floorplan, with the flow as of commit 4853c4d ([runs/closure_fixes.rst](runs/closure_fixes.rst)): flops regrouped among leaves without crossing a macro and far flops given a leaf of their own, an upsize round on the bank like the top's, a sizing round at the top, and the gate area behind each bank input pin in the bank's LEF. These runs went on from stages already built and were stopped and resumed for two fixes. The specification counts the design as signed off when one `make signoff` from a clean checkout gives SIGNOFF PASS at both levels and the own checks pass, and that run has not been made yet.
+Both levels end SIGNOFF PASS from a `build/` that was empty at the start, at commit bcd65d1 ([runs/register_crossing.rst](runs/register_crossing.rst)): the bank in run 47 and the top in run 49. Every own check passes except the trunk rule at the top, which finds 3 short segments off Metal4 and Metal5 at one delay cell, and the register-crossing proof, whose state is given below. The levels were built by `make signoff-bank`, `make top-eco` and `make signoff-top`, not by one `make signoff`, and the top's last round was added after run 48. One `make signoff` from a clean checkout is still to be made.
 
-- The bank (`l2c_bank`, run 45, `8_eco`) ends SIGNOFF PASS with 29 checks of its whole `signoff run --record`, and with 30 at `--release`: setup +0.258 ns, hold +0.078 ns, clock pins at most 137.23 ps at typical, no slew miss, DRC, LVS, antennas, IR drop 0.037% and the die area goal. The routed bank holds 52.6%.
-- The top (`l2c`, run 46, `9_eco`) is built on run 45's views with a repair round, an upsize round and a sizing round. Its whole `signoff run --record` ends SIGNOFF PASS with 30 checks, the bank's level among them, and with 31 at `--release`: setup +0.123 ns, hold +0.050 ns, clock pins at most 100.83 ps at typical, no slew miss, antennas, routing, DRC (87 minutes), LVS, IR drop 0.027%, equivalence, gate-level simulation, crossings, mutants and the goals.
-- The strict antenna deck finds no marker over its ratio of 220 on the top (67 markers at or under it, against 12 over it at one gate in run 44).
-- Flat timing of runs 45 and 46 reads setup +0.160 ns in functional mode and hold +0.135 / +0.050 ns in both modes, on the netlists, parasitics, constraints and Liberty that sign-off read.
-- The RTL is frozen at commit f6ac244 (below).
+- The RTL changed for the register crossing. Each domain's reset state now reaches the other only through a `sync_2ff` of the receiving clock, the core side holds its `core_ready` low for 32 cycles after its reset, and *Interface of the L2 controller*, section Resets, counts the synchronizer.
+- The bank (`l2c_bank`, run 47, `8_eco`) repeats run 45 exactly and ends SIGNOFF PASS with 29 checks: setup +0.258 ns, hold +0.078 ns, clock pins at most 137.23 ps at typical, no slew miss, DRC, LVS, antennas, IR drop 0.037% and the die area goal. The routed bank holds 52.6%.
+- The top (`l2c`, run 49, `10_eco`) is built on run 47's views with a repair round, an upsize round, a sizing round and a round that delays the clock of the `rd_data` port registers (run 48 missed the port skew by 0.065 ns). Its whole `signoff run --record` ends SIGNOFF PASS with 30 checks, the bank's level among them: setup +0.227 ns, hold +0.090 ns, clock pins at most 134.13 ps at typical, port skew 0.307 ns, no slew miss, antennas, routing, DRC (81 minutes), LVS, IR drop 0.039%, equivalence, gate-level simulation, crossings, mutants and the goals.
+- `--release` was not run on runs 47 and 49, and `make release` did not write their folders.
 
 [signoff/pending](signoff/pending) is empty, and the runs are in [runs/runs.rst](runs/runs.rst). `runs/signoff.csv` holds the figures that `signoff run --record` wrote for both levels.
 
-RTL freeze: the first full pass called for no RTL change. Its misses are in layout, clock tree and constraints, and none traces to the RTL. The RTL is frozen as of commit f6ac244, the last commit that touched `rtl/`. A later RTL change needs a reason from a report, a review or a failing test.
+RTL freeze: the RTL was frozen at commit f6ac244. One change followed, at commit b117a73, for a review finding: a reset of one clock domain could split a register command in the other, since each domain's reset state reached the other's D pins as an asynchronously set flag ([runs/register_crossing.rst](runs/register_crossing.rst)). A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets
 
-Each figure names where it comes from: a bench run of `signoff run signoff/l2c.toml --only bench` (RTL of commit 5119b54), a numbered run of [runs/runs.rst](runs/runs.rst), or one of the project's own checks (`make own-checks`) on runs 45 and 46.
+Each figure names where it comes from: a bench run of `signoff run signoff/l2c.toml --only bench` (RTL of commit b117a73), a numbered run of [runs/runs.rst](runs/runs.rst), or one of the project's own checks (`make own-checks`) on runs 47 and 49.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
@@ -32,29 +31,30 @@ Each figure names where it comes from: a bench run of `signoff run signoff/l2c.t
 | Flush of a fully dirty coherent cache | at most 4,600 cycles | 4,134 cycles | bench `test=flush` |
 | Hit latency, request pin to first beat | at most 11 cycles | 7 cycles, read hit that snoops included; a write hit that snoops takes 13 cycles and misses the bound | bench `test=latency` |
 | Core ports ready after `rst_core_n` | at most 520 edges | 516 edges | `make reset-x` |
-| Setup, slow 1.08 V 125 C, aged, 5% OCV | slack at least 0 | bank +0.258 ns; top +0.123 ns; flat +0.160 ns | run 45, run 46 (`signoff run`), `make flat-timing` |
-| Hold, slow and fast | slack at least 0 | bank +0.135 / +0.078 ns; top +0.238 / +0.050 ns; flat +0.135 / +0.050 ns | run 45, run 46, `make flat-timing` |
-| Insertion delay in a bank | at most 2.7 ns | 1.260 to 2.214 ns at slow, 0.548 to 0.910 ns at fast | `make insertion-delay`, run 45 |
-| Insertion delay from the top pin | at most 5.0 ns | `clk_core` 2.138 to 3.208 ns, `clk_reg` 0.869 to 0.890 ns at slow, read flat | `make insertion-delay`, run 46 |
-| Clock transition | at most 0.45 ns | bank 0.309 ns; top flat 0.339 ns; at typical the bank's clock pins reach 137.23 ps against sign-off's 150 ps | `make insertion-delay`, run 45, run 46 |
-| Signal transition | at most 0.9 ns | none over at either level | run 45, run 46 |
-| Clock trunks on Metal4 and Metal5 at double width and spacing | no segment outside the rule | none outside it at either level (bank 403, top 478 trunk nets) | `make trunk-rule`, run 45, run 46 |
-| Bank outline and utilization | 2:1, 52%, die at most 1,432,000 um2 | 1,688.16 x 847.56 um (1,430,817 um2), 52.6% routed | run 45, `make utilization` |
-| DRC, LVS | clean | bank: no DRC marker, LVS clean (run 45); top: no DRC marker, LVS clean (run 46), with the banks checked by their own run; the density rule was not checked at either level | run 45, run 46 |
-| Antennas | clean | bank clean (run 45); top clean (run 46); the strict deck finds none over a ratio of 220 on the top | run 45, run 46, `make strict-antenna` |
-| Top outline | 3:2, banks 2x2 around a spine | 4,065.6 x 2,710.26 um | run 46, `make check-floorplan-top` |
-| Plain channel between banks | at most 40 um | 39.8 um | `make check-floorplan-top`, run 46 |
+| Setup, slow 1.08 V 125 C, aged, 5% OCV | slack at least 0 | bank +0.258 ns; top +0.227 ns; flat +0.228 ns | run 47, run 49 (`signoff run`), `make flat-timing` |
+| Hold, slow and fast | slack at least 0 | bank +0.135 / +0.078 ns; top +0.235 / +0.090 ns; flat +0.135 / +0.078 ns | run 47, run 49, `make flat-timing` |
+| Insertion delay in a bank | at most 2.7 ns | 1.260 to 2.214 ns at slow, 0.548 to 0.910 ns at fast | `make insertion-delay`, run 47 |
+| Insertion delay from the top pin | at most 5.0 ns | `clk_core` 2.017 to 3.202 ns, `clk_reg` 0.900 to 0.927 ns at slow, read flat | `make insertion-delay`, run 49 |
+| Clock transition | at most 0.45 ns | bank 0.309 ns; top flat 0.339 ns; at typical the clock pins reach 137.23 ps in the bank and 134.13 ps at the top against sign-off's 150 ps | `make insertion-delay`, run 47, run 49 |
+| Signal transition | at most 0.9 ns | none over at either level | run 47, run 49 |
+| Clock trunks on Metal4 and Metal5 at double width and spacing | no segment outside the rule | **missed at the top**: 3 segments of 0.92 to 2.12 um on Metal2 and Metal3 at the output pin of the port-skew round's delay cell (`delaynet_12_clk_core`), 548 trunk nets; bank none outside it (403 trunk nets) | `make trunk-rule`, run 47, run 49 |
+| Bank outline and utilization | 2:1, 52%, die at most 1,432,000 um2 | 1,688.16 x 847.56 um (1,430,817 um2), 52.6% routed | run 47, `make utilization` |
+| DRC, LVS | clean | bank: no DRC marker, LVS clean (run 47); top: no DRC marker, LVS clean (run 49), with the banks checked by their own run; the density rule was not checked at either level | run 47, run 49 |
+| Antennas | clean | bank clean (run 47); top clean (run 49); the strict deck finds none over a ratio of 220 on the top (54 markers) | run 47, run 49, `make strict-antenna` |
+| Top outline | 3:2, banks 2x2 around a spine | 4,065.6 x 2,710.26 um | run 49, `make check-floorplan-top` |
+| Plain channel between banks | at most 40 um | 39.8 um | `make check-floorplan-top`, run 49 |
 | Pin sides | cores 0 and 1 west, 2 and 3 east, the rest south | placed so at both levels | `make check-floorplan`, `make check-floorplan-top` |
-| Static IR drop | 3% per rail, 1.5% a level | bank 0.037% at 13.66 mW on the workload (run 45); top 0.027% at 69.29 mW (run 46), an estimate, since the banks' power comes from their Liberty views | run 45, run 46 |
-| Scan | full scan, 20 chains, shift at 25 MHz | 20 chains, 20,203 flops, each shifted through, on both levels' final netlists (runs 45 and 46) | `make scan-shift` |
+| Static IR drop | 3% per rail, 1.5% a level | bank 0.037% at 13.66 mW on the workload (run 47); top 0.039% at 69.78 mW (run 49), an estimate, since the banks' power comes from their Liberty views | run 47, run 49 |
+| Scan | full scan, 20 chains, shift at 25 MHz | 20 chains, 20,207 flops, each shifted through, on both levels' final netlists (runs 47 and 49) | `make scan-shift` |
 | Cells | bank 15,000, top 14,000, 74,000 placed | bank 12,763 and top 18,225 at synthesis, 69,277 in all | run 2 |
 | SRAM macros | 13 | 13 | |
-| Coverage | 90% of lines and branches | top 98.7% and 97.0% (in CI); bank over its bar (run 45) | `make ci`, run 45 |
+| Coverage | 90% of lines and branches | top 98.7% and 97.0% (in CI and run 49); bank over its bar (run 47) | `make ci`, run 47, run 49 |
 | Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 18 of 20; bank 27 of 30 (3 proved equivalent) and 19 of 20, with three of its four survivors proved equivalent outside sign-off and the fourth changing only an order that the specification leaves free | `signoff run signoff/l2c.toml --only mutants`, `signoff run signoff/l2c_bank.toml --only mutants`, [runs/mutants.rst](runs/mutants.rst) |
 
 Known weaknesses, besides the open rows above:
 
 - A write hit that snoops misses the requirements' hit bound of 11 cycles. It is an uncontended hit whose first beat is its answer, and it is answered 13 cycles after its request with an acknowledge in the cycle after the snoop. The bench figure `hit_latency_cycles` leaves this case out.
+- `reg_ack` can rise at the first two `clk_reg` edges after `rst_core_n` falls, before the register side sees the reset through its synchronizer. That command was performed before the reset, and the reset then returns the registers to their reset values (*Interface of the L2 controller*, section Resets).
 - The top is 30% above its cell estimate and the bank 15% below it at the largest accepted `WB_ENTRIES` ([runs/synthesis_first.rst](runs/synthesis_first.rst)).
 - The four-state reset check runs Icarus on the RTL as Yosys's read_slang elaborates it, because Icarus 13 rejects the RTL's indexed packed struct arrays.
 - The protocol models give each core its own lane credits, where the RTL shares the bank's response FIFO ([doc/models.rst](doc/models.rst), What the models leave out).
