@@ -21,6 +21,8 @@ Tests
 -----
 
 - The bench's core-reset checks follow the restated section. An acknowledge while ``rst_core_n`` is low is allowed only at the first or second ``clk_reg`` edge after its fall, with the register at its reset value after it, and the check watches every core reset of the bench. The sweep of reset times against a ``FLUSH_WINDOW`` write reaches all three cases (acknowledged before the reset at 10, in the first two edges at 8, in flight at 6 of 24 times) and fails if one is never reached. Before the bench change, ``test=reset_core`` failed on the mended RTL at the first of these (``FLUSH_WINDOW write acknowledged while rst_core_n was low (reset 6 cycles after reg_req)``).
+- A formal harness (``tb/crossing``, ``make register-crossing``) runs ``l2c``'s crossing with every other module left as free outputs, both clocks and both resets on one formal step (``clk_core`` every 3 steps, ``clk_reg`` every 13, free start phase), and a requester that follows the port's protocol. A generic pass on the netlist after ``clk2fflogic`` lets every flop sample its D pin one or two steps before its edge, a free choice for each bit at each edge, so a signal that changes beside an edge is seen old by some flops and new by others (33 flops, 270 bits). On the crossing as it was (``tests/cases/register_crossing_unmended``) it finds the split: ``rst_reg_n`` low for one step beside the take loads ``FLUSH_BASE`` with ``0x800``, neither the old value nor the written ``0x20080`` (``flush_base_whole``, step 61). Other tasks on that copy enter ``FLUSH_WAIT`` for a read and break the read data and the acknowledge. On the mended crossing five rules are proved by PDR (the entries to ``MODE_WAIT`` and ``FLUSH_WAIT``, the mode command's write bit, the take of the command in flight, one acknowledge a command), and the others pass to 320 steps: whole ``FLUSH_BASE`` and ``FLUSH_LIMIT`` loads, one take between core resets, the taken fields, no acknowledge without a take, the read data, and the acknowledge rule of section Resets. Two tasks built to fail show that the bound reaches a command performed and acknowledged after each reset (310 and 232 steps).
+- Task ``repeat`` asks for the old wording, that a command in flight when ``rst_core_n`` falls is performed again before ``reg_ack`` rises. It fails in 167 steps: ``u_ack_sync.stage1`` takes ``ack_level`` at the same ``clk_reg`` edge where the core reset clears it and ``core_ready``, and ``reg_ack`` rises two edges later while ``core_in_reset`` is still low. No synchronized flag can close that window, so the target requires the task to keep failing there, and the README lists it.
 - The bench sign-off passes 16 of 16 runs, coverage 3 of 3, and the top's mutant draw still catches 30 of 30 and 18 of 20, with the same two survivors as before.
 
 Runs
@@ -122,7 +124,7 @@ Run 49 is ``signoff run signoff/l2c.toml --record`` on ``10_eco``, with the bank
      - 643,911 um2
      - 649,699 um2
 
-The own checks on runs 47 and 49 (``make -k own-checks``) pass except the trunk rule at the top, and the register-crossing proof, which is described above.
+The own checks on runs 47 and 49 (``make -k own-checks``) pass except the trunk rule at the top. ``make register-crossing`` ran on its own after its last change.
 
 Not run or not checked
 ----------------------
@@ -131,5 +133,6 @@ Not run or not checked
 - ``--release`` was not run on runs 47 and 49, and ``make release`` did not write their folders. The release folders of runs 45 and 46 no longer match the RTL.
 - The trunk rule at the top fails on 3 segments at the delay cell, as above.
 - The bench drops ``reg_req`` at every register reset, so no run checks that a request held high through ``rst_reg_n`` is taken as a new command after it.
-- A metastable first synchronizer stage cannot happen in simulation, so the bench never sees ``reg_ack`` at the third ``clk_reg`` edge after ``rst_core_n`` falls. The crossing proof models it.
+- A metastable first synchronizer stage cannot happen in simulation, so the bench never sees ``reg_ack`` at the third ``clk_reg`` edge after ``rst_core_n`` falls. The crossing harness models it.
+- The crossing harness found that ``csr`` can still take a command two or three ``clk_core`` edges after ``rst_reg_n`` falls, from a request that the register side has already dropped, and perform it without an acknowledge. Section Resets allows it. A requester that holds ``reg_req`` through the reset then has the command performed a second time, as that section also says.
 - The DRC deck's density rule was not checked at either level (sign-off's note).

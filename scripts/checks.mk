@@ -231,3 +231,44 @@ mutant-proofs:
 	$(call mutant_proof,20)
 	$(call mutant_proof,29)
 	@echo "mutant-proofs: mutants 19, 20 and 29 proved, and each harness failed with its planted fault as expected"
+
+# REGISTER CROSSING
+# The harness in tb/crossing runs csr and reg_port as l2c wires them, on one formal step, and every flop may see
+# its D pin as it was one or two steps before its edge. The crossing in rtl/ must keep each rule, and the copy in
+# tests/cases whose reset flags reach D pins directly must break one. It takes about 10 minutes at 4 threads.
+# Task repeat asks that a command in flight when rst_core_n falls be performed again before reg_ack rises, which no
+# synchronized reset flag can give. It must keep failing at that assertion, and the README lists it as a weakness:
+# reg_port raises reg_ack at the second clk_reg edge after the fall for a command that the csr performed before it.
+# Section Resets of Interface of the L2 controller allows that in the first two or three edges, and task
+# repeat_seen checks the rule as it stands there.
+.PHONY: register-crossing
+
+own-checks: register-crossing
+
+CROSSING := $(CHECKS)/register_crossing
+CROSSING_CASE := tests/cases/register_crossing_unmended
+CROSSING_PASSES := proof register take_once take_fields acknowledge read_data_low read_data_high repeat_seen
+CROSSING_FAILS := reach_core_reset:reach_core_reset reach_register_reset:reach_register_reset \
+	repeat:acknowledge_after_core_reset
+
+register-crossing:
+	@mkdir -p $(CROSSING)
+	$(PYTHON) tb/crossing/prepare.py --case $(CROSSING_CASE) --work $(CROSSING)/unmended > $(CROSSING)/unmended_prepare.log
+	$(call expect_failure,(cd $(CROSSING)/unmended && $(SBY) -f register_crossing.sby register),register_crossing/unmended,$(SBY_FAILED))
+	@grep -F "failed assertion" $(CROSSING)/unmended.log
+	$(PYTHON) tb/crossing/prepare.py --work $(CROSSING)/mended > $(CROSSING)/mended_prepare.log
+	-@(cd $(CROSSING)/mended && $(SBY) -j 4 -f register_crossing.sby) > $(CROSSING)/mended.log 2>&1
+	@status=0; \
+	for task in $(CROSSING_PASSES); do \
+		log=$(CROSSING)/mended/register_crossing_$$task/logfile.txt; \
+		grep -F "DONE (PASS, rc=0)" $$log || { grep -hF "summary:   failed" $$log; \
+			echo "register-crossing: task $$task did not pass"; status=1; }; \
+	done; \
+	for pair in $(CROSSING_FAILS); do \
+		task=$${pair%%:*}; assertion=$${pair#*:}; \
+		log=$(CROSSING)/mended/register_crossing_$$task/logfile.txt; \
+		grep -F "failed assertion register_crossing.$$assertion " $$log \
+			|| { echo "register-crossing: task $$task did not fail at $$assertion"; status=1; }; \
+	done; \
+	exit $$status
+	@echo "register-crossing: the crossing kept every rule of section Resets, task repeat found the acknowledge window, and the crossing with reset flags split a command as expected"

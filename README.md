@@ -10,9 +10,9 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 
 ## Status
 
-Both levels end SIGNOFF PASS from a `build/` that was empty at the start, at commit bcd65d1 ([runs/register_crossing.rst](runs/register_crossing.rst)): the bank in run 47 and the top in run 49. Every own check passes except the trunk rule at the top, which finds 3 short segments off Metal4 and Metal5 at one delay cell, and the register-crossing proof, whose state is given below. The levels were built by `make signoff-bank`, `make top-eco` and `make signoff-top`, not by one `make signoff`, and the top's last round was added after run 48. One `make signoff` from a clean checkout is still to be made.
+Both levels end SIGNOFF PASS from a `build/` that was empty at the start, at commit bcd65d1 ([runs/register_crossing.rst](runs/register_crossing.rst)): the bank in run 47 and the top in run 49. Every own check passes except the trunk rule at the top, which finds 3 short segments off Metal4 and Metal5 at one delay cell. The levels were built by `make signoff-bank`, `make top-eco` and `make signoff-top`, not by one `make signoff`, and the top's last round was added after run 48. One `make signoff` from a clean checkout is still to be made.
 
-- The RTL changed for the register crossing. Each domain's reset state now reaches the other only through a `sync_2ff` of the receiving clock, the core side holds its `core_ready` low for 32 cycles after its reset, and *Interface of the L2 controller*, section Resets, counts the synchronizer.
+- The RTL changed for the register crossing. Each domain's reset state now reaches the other only through a `sync_2ff` of the receiving clock, the core side holds its `core_ready` low for 32 cycles after its reset, and *Interface of the L2 controller*, section Resets, counts the synchronizer. A formal harness in which every flop may see a signal that changes beside its edge either old or new (`make register-crossing`) finds a split command in the crossing as it was and none in the mended one.
 - The bank (`l2c_bank`, run 47, `8_eco`) repeats run 45 exactly and ends SIGNOFF PASS with 29 checks: setup +0.258 ns, hold +0.078 ns, clock pins at most 137.23 ps at typical, no slew miss, DRC, LVS, antennas, IR drop 0.037% and the die area goal. The routed bank holds 52.6%.
 - The top (`l2c`, run 49, `10_eco`) is built on run 47's views with a repair round, an upsize round, a sizing round and a round that delays the clock of the `rd_data` port registers (run 48 missed the port skew by 0.065 ns). Its whole `signoff run --record` ends SIGNOFF PASS with 30 checks, the bank's level among them: setup +0.227 ns, hold +0.090 ns, clock pins at most 134.13 ps at typical, port skew 0.307 ns, no slew miss, antennas, routing, DRC (81 minutes), LVS, IR drop 0.039%, equivalence, gate-level simulation, crossings, mutants and the goals.
 - `--release` was not run on runs 47 and 49, and `make release` did not write their folders.
@@ -54,7 +54,8 @@ Each figure names where it comes from: a bench run of `signoff run signoff/l2c.t
 Known weaknesses, besides the open rows above:
 
 - A write hit that snoops misses the requirements' hit bound of 11 cycles. It is an uncontended hit whose first beat is its answer, and it is answered 13 cycles after its request with an acknowledge in the cycle after the snoop. The bench figure `hit_latency_cycles` leaves this case out.
-- `reg_ack` can rise at the first two `clk_reg` edges after `rst_core_n` falls, before the register side sees the reset through its synchronizer. That command was performed before the reset, and the reset then returns the registers to their reset values (*Interface of the L2 controller*, section Resets).
+- `reg_ack` can rise at the first two `clk_reg` edges after `rst_core_n` falls, before the register side sees the reset through its synchronizer. That command was performed before the reset, and the reset then returns the registers to their reset values (*Interface of the L2 controller*, section Resets). Task `repeat` of the crossing harness, which asks for the command to be performed again, fails on it (a counterexample of 167 steps), and `make register-crossing` requires that it keeps failing there.
+- The crossing harness proves five of its rules unbounded and checks the others to a depth of 320 steps (106 `clk_core` periods), with `clk_reg` at a fixed 13 steps, so every phase between the clocks recurs only every third `clk_reg` period. It checks the write data of a taken command on bits 0 to 2 and argues in the harness that the other bits behave as bit 2.
 - The top is 30% above its cell estimate and the bank 15% below it at the largest accepted `WB_ENTRIES` ([runs/synthesis_first.rst](runs/synthesis_first.rst)).
 - The four-state reset check runs Icarus on the RTL as Yosys's read_slang elaborates it, because Icarus 13 rejects the RTL's indexed packed struct arrays.
 - The protocol models give each core its own lane credits, where the RTL shares the bank's response FIFO ([doc/models.rst](doc/models.rst), What the models leave out).
@@ -88,7 +89,7 @@ Other targets:
 | `make model` | builds and runs both Murphi models (outside CI) |
 | `make bank-place`, `make top-place` | each level through placement |
 | `make bank-final`, `make top-final` | each level to GDS |
-| `make own-checks` | the project's own checks: four-state reset, scan shift, insertion delay, trunk rule, utilization, flat timing, strict antenna deck, the top's floorplan, the mutant proofs and the release SDC, each with its bad-input case |
+| `make own-checks` | the project's own checks: four-state reset, scan shift, insertion delay, trunk rule, utilization, flat timing, strict antenna deck, the top's floorplan, the mutant proofs, the register-crossing harness and the release SDC, each with its bad-input case |
 | `make release` | writes each level's hand-off folder from its signed database into `build/l2c/release/` and `build/l2c_bank/release/`: GDS, LEF with input gate areas, Liberty at three corners, netlist, SPEF of each corner, each mode's SDC as the timer writes it, the trunk-rule report, the grade set-up script and its rules, and a manifest with checksums, whose run numbers come from `BANK_RELEASE_RUN` and `TOP_RELEASE_RUN` ([doc/integration.rst](doc/integration.rst)) |
 | `make -j2 signoff` | rebuilds both levels from a clean checkout, runs `signoff run --record` on the bank while the top is built, then on the top, writes the release and runs the own checks |
 
