@@ -141,7 +141,7 @@ endef
 
 # The signed bank is the ECO's database. Its views are written from the sign-off extraction of that database.
 BANK_SIGNED := 8_eco
-TOP_SIGNED := 10_eco
+TOP_SIGNED := 11_eco
 $(eval $(call eco_round,$(BANK),l2c_bank,6_final,7_eco,BANK_SETTINGS,BANK_STREAM))
 # The repair round's detailed route lengthened a net that it had not changed, past the slew limit (net727, run 41),
 # so an upsize round follows on sign-off's extraction here too.
@@ -241,6 +241,24 @@ $(eval $(call eco_round,$(TOP),l2c,8_eco,9_eco,TOP_SETTINGS,TOP_STREAM,flow/lib/
 # The rebuilt tree clocked the read-data registers of u_mem_arb over 0.5 ns before the mean of the port registers
 # (top run 48), so a round that delays their branch follows.
 $(eval $(call eco_round,$(TOP),l2c,9_eco,10_eco,TOP_SETTINGS,TOP_STREAM,flow/lib/eco_port_skew.tcl))
+
+
+# TRUNK ROUND
+# An ECO's route reroutes a changed trunk net with the signal layers, and the port-skew round reached its delay
+# cell's output on Metal2 and Metal3 outside the cell (top run 49). This round routes each such trunk alone on
+# the clock layers and then the signal nets that it freed, as any round's route does. It reads the guides that
+# the round before wrote and needs no extraction.
+$(TOP)/stamps/11_eco: $(TOP)/10_eco.odb FORCE
+	@$(STAMP) $@ $(TOP)/10_eco.def $(TOP)/10_eco.gds $(TOP)/10_eco_edit.guides $(TOP)/10_eco_edit.core \
+		flow/lib/eco_trunks.tcl flow/lib/eco_route.tcl flow/lib/def_session.tcl flow/lib/eco.tcl scripts/stream_gds.py \
+		$(TOP_SETTINGS) $(FLOW_COMMON)
+
+$(call ECO_FILES,$(TOP),11_eco) &: $(TOP)/stamps/11_eco
+	$(call run_stage,BLOCK=l2c ECO_FROM=10_eco ECO_TO=11_eco $(ECO_OPENROAD) flow/lib/eco_trunks.tcl,$(TOP)/11_eco_edit.odb)
+	$(call run_stage,BLOCK=l2c ECO_TO=11_eco $(ECO_OPENROAD) flow/lib/eco_route.tcl,$(TOP)/11_eco.odb)
+	$(call run_stage,$(STREAM_GDS) --def $(TOP)/11_eco.def --top l2c $(TOP_STREAM) --out $(TOP)/11_eco.gds,$(TOP)/11_eco.gds)
+	$(call run_stage,$(LAYOUT_IMAGE) --gds $(TOP)/11_eco.gds --out $(TOP)/reports/11_eco.layout.png \
+		--congestion $(TOP)/reports/5_1_grt.congestion.rpt,$(TOP)/reports/11_eco.layout.png)
 
 top-eco: $(TOP)/$(TOP_SIGNED).gds
 top-cts: $(TOP)/4_cts.odb

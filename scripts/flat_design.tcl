@@ -16,7 +16,7 @@ proc level_files {name role} {
       return [list $netlist $spef signoff]
     }
   }
-  set stage [expr {$name eq "l2c_bank" ? "8_eco" : "10_eco"}]
+  set stage [expr {$name eq "l2c_bank" ? "8_eco" : "11_eco"}]
   return [list build/$name/$stage.v build/$name/$stage.spef flow]
 }
 

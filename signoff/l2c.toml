@@ -4,7 +4,7 @@ patience = 4
 
 # The ECO stage reads the sign-off extraction of the database named here.
 [vars]
-stage = "10_eco"
+stage = "11_eco"
 
 [files]
 synth = "build/l2c/1_synth.v"
