@@ -3,7 +3,7 @@ Integration notes
 
 ``l2c`` is delivered as one hardened block that contains four placed copies of the partition ``l2c_bank``. The chip places it as a macro between the four cores and the SDRAM controller. These notes give what the chip sees at the block's edge, what it must add, and what we hand over. The design is in *Specification of the L2 controller*, and every port, register and transfer rule is in *Interface of the L2 controller*.
 
-Measured figures come from bank run 47 (``8_eco``, which repeats run 45 exactly) and top run 49 (``10_eco``, built on run 47's views), each named where it is used. Both end SIGNOFF PASS there.
+Measured figures come from bank run 47 (``8_eco``, which repeats run 45 exactly) and top run 50 (``11_eco``, built on run 47's views), each named where it is used. Both end SIGNOFF PASS there.
 
 Outline and pins
 ----------------
@@ -16,7 +16,7 @@ Outline and pins
      - From
    * - ``l2c``
      - 4,065.6 x 2,710.26 um
-     - top run 49
+     - top run 50
    * - ``l2c_bank``
      - 1,688.16 x 847.56 um
      - bank run 47
@@ -97,7 +97,7 @@ Clocks
      - 1.260 to 2.214 ns
      - 0.548 to 0.910 ns
 
-Our insertion check (``make insertion-delay``) reads the top flat, from sign-off's netlists and extraction of top run 49 and bank run 47, and the bank from its signed database, with the flow's extraction at slow and sign-off's at fast. Each figure counts from the clock port, driven by ``sg13g2_buf_8``, with the corner's late derates. The check judges the slow corner against the 5.0 ns and 2.7 ns caps.
+Our insertion check (``make insertion-delay``) reads the top flat, from sign-off's netlists and extraction of top run 50 and bank run 47, and the bank from its signed database, with the flow's extraction at slow and sign-off's at fast. Each figure counts from the clock port, driven by ``sg13g2_buf_8``, with the corner's late derates. The check judges the slow corner against the 5.0 ns and 2.7 ns caps.
 
 Resets
 ------
@@ -118,7 +118,7 @@ Resets
      - Only the register port is reset. Core traffic, flushes and memory traffic go on. ``reg_ack`` is low.
      - ``reg_ack`` stays low for two ``clk_reg`` cycles. The requester may raise ``reg_req`` at once, and the port takes it after those two cycles. A command that the core side takes before it sees the reset, at the second or third ``clk_core`` edge, is performed whole and its acknowledge is discarded. One that it has not taken by then is not performed, so a mode-table write is done whole or not at all.
 
-After ``rst_core_n`` every register is zero, except ``FLUSH_LIMIT`` (``0xFFFFFFE0``) and ``FLUSH_WINDOW`` (256). The bench's ``test=reset_core`` and ``test=reset_reg`` runs assert each reset alone in mid-traffic and in mid-register-access and access the block in the first cycle after it. Both passed in sign-off's gate-level simulation of the final netlist of top run 49.
+After ``rst_core_n`` every register is zero, except ``FLUSH_LIMIT`` (``0xFFFFFFE0``) and ``FLUSH_WINDOW`` (256). The bench's ``test=reset_core`` and ``test=reset_reg`` runs assert each reset alone in mid-traffic and in mid-register-access and access the block in the first cycle after it. Both passed in sign-off's gate-level simulation of the final netlist of top run 50.
 
 Port budgets
 ------------
@@ -211,13 +211,13 @@ Power
      - bank run 47
    * - Power of the block on the workload, typical corner
      - 69.78 mW, an estimate
-     - top run 49
+     - top run 50
    * - Static IR drop in the bank, from its TopMetal1 pins
      - 0.037% (limit 1.5%)
      - bank run 47
    * - Static IR drop in the top, from its TopMetal2 pins
      - 0.039% (limit 1.5%), an estimate
-     - top run 49
+     - top run 50
 
 The workload is sustained hits from all four cores. The bank's figure is that of ``u_bank0`` in the top's workload, and the top counts all four copies at it, so the block's power and the top's drop are estimates. Power at slow and fast is not on record.
 
@@ -227,7 +227,7 @@ The chip's grid must therefore:
 
 - join VDD and VSS to the end of every TopMetal2 strap on the block's west and east edges,
 - count in its own budget the drop up to those ends and along each strap to the die's middle, about 2 mm in, for which we have no figure,
-- carry the block's current, about 58 mA at 1.20 V on the workload, an estimate from top run 49's power.
+- carry the block's current, about 58 mA at 1.20 V on the workload, an estimate from top run 50's power.
 
 What the chip must add
 ----------------------
@@ -235,12 +235,12 @@ What the chip must add
 Metal fill and density
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The flow places plain filler cells and draws no metal fill. The block's sign-off runs the kit's DRC decks without their density rules, which its configuration leaves off for a block without fill, and every DRC run notes that density was not checked (bank run 47, top run 49). The chip must fill every metal layer over the block's outline as over the rest of the die, and check the density rules on the merged layout. Our extraction has no fill, so the capacitance that fill adds to the block's wires is outside our timing.
+The flow places plain filler cells and draws no metal fill. The block's sign-off runs the kit's DRC decks without their density rules, which its configuration leaves off for a block without fill, and every DRC run notes that density was not checked (bank run 47, top run 50). The chip must fill every metal layer over the block's outline as over the rest of the die, and check the density rules on the merged layout. Our extraction has no fill, so the capacitance that fill adds to the block's wires is outside our timing.
 
 Antenna protection
 ~~~~~~~~~~~~~~~~~~
 
-Inside the block, the kit's antenna check passes at both levels (bank run 47, top run 49). Our stricter deck, which gives no credit to a diode that only a higher metal joins, finds 54 markers on the top of run 49, none over the ratio of 220 that it allows.
+Inside the block, the kit's antenna check passes at both levels (bank run 47, top run 50). Our stricter deck, which gives no credit to a diode that only a higher metal joins, finds 54 markers on the top of run 50, none over the ratio of 220 that it allows.
 
 At the block's edge:
 
@@ -324,7 +324,7 @@ A core that breaks them can stall its bank and, through the shared lanes, the ot
 Hand-off files
 --------------
 
-``make release`` writes ``build/l2c/release/`` and ``build/l2c_bank/release/`` from each level's signed database, the ECO round named by ``TOP_SIGNED`` and ``BANK_SIGNED`` in ``flow/flow.mk`` (``10_eco`` for the top and ``8_eco`` for the bank). It packs what the flow has built and starts no flow stage, so ``make signoff`` builds both levels first. A part is written again when the content of its inputs changes.
+``make release`` writes ``build/l2c/release/`` and ``build/l2c_bank/release/`` from each level's signed database, the ECO round named by ``TOP_SIGNED`` and ``BANK_SIGNED`` in ``flow/flow.mk`` (``11_eco`` for the top and ``8_eco`` for the bank). It packs what the flow has built and starts no flow stage, so ``make signoff`` builds both levels first. A part is written again when the content of its inputs changes.
 
 .. list-table:: Release folder of the top
    :header-rows: 1

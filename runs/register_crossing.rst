@@ -66,6 +66,8 @@ The round's detailed route reached the delay cell's output pin on Metal2 and Met
 
 Two attempts to route that net alone on the clock layers, as the route stage routes trunks, did not work. In a session read from the database, the detailed router routed it on Metal4 and Metal5 with via stacks (1,082 um) and then crashed writing the result back. In a session read from the DEF, with guides on that net alone, the router met 483 violations against the other nets' wires and did not reduce them, and we stopped it. Putting the delay cell one level lower, in front of the clock gate, gave 182 ps at the gate's clock pin at typical, over sign-off's 150 ps. The 3 segments stay a miss of the trunk rule, on one net of 548. The way to close it is to balance the port registers in the tree stage, or to give the ECO's route a trunk-first pass of its own.
 
+Run 50 closed it with a trunk-first round of that kind, in the record *Trunk route round at the top*.
+
 Top, run 49
 -----------
 

@@ -506,3 +506,13 @@ Each row is one run of the flow that decided something, in order. Setup is at th
      - 0
      - 649,699
      - Register crossing and the rebuilt top
+   * - 50
+     - ``l2c``
+     - run 49 with a trunk route round (``11_eco``) that routes the delay cell's output trunk alone on Metal4 and Metal5; ``signoff run --record``: SIGNOFF PASS, 30 checks, levels included; trunk rule passes
+     - +0.227
+     - 0
+     - +0.233 / +0.090
+     - 0
+     - 0
+     - 649,699
+     - Trunk route round at the top

@@ -10,11 +10,11 @@ l2c,exceptions,12
 l2c,hold_slack_ns,0.089958
 l2c,max_delays_ns,10
 l2c,period_ns,10
-l2c,power_mw,69.7827
-l2c,setup_slack_ns,0.227366
+l2c,power_mw,69.783
+l2c,setup_slack_ns,0.227365
 l2c,synth_cells,18717
 l2c,timed_endpoints,23626
-l2c,wire_length_um,9.3423e+06
+l2c,wire_length_um,9.34232e+06
 l2c_bank,bench_flush_cycles,4134
 l2c_bank,bench_hit_bytes_per_cycle,64
 l2c_bank,bench_hit_latency_cycles,7
