@@ -516,3 +516,23 @@ Each row is one run of the flow that decided something, in order. Setup is at th
      - 0
      - 649,699
      - Trunk route round at the top
+   * - 51
+     - ``l2c_bank``
+     - run 47's ``8_eco``, ``signoff run --release``: SIGNOFF PASS, 30 checks, the record's figures among them
+     - +0.258
+     - 0
+     - +0.135 / +0.078
+     - 0
+     - 0
+     - 421,035
+     - Trunk route round at the top
+   * - 52
+     - ``l2c``
+     - run 50's ``11_eco``, ``signoff run --release`` with run 51 as its level: SIGNOFF PASS, 31 checks, the record's figures among them
+     - +0.227
+     - 0
+     - +0.233 / +0.090
+     - 0
+     - 0
+     - 649,699
+     - Trunk route round at the top

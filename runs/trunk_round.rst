@@ -96,6 +96,19 @@ Run 50 is ``signoff run signoff/l2c.toml --record`` on ``11_eco``, with the bank
      - 649,699 um2
      - 649,699 um2
 
+Release runs
+------------
+
+With nothing open, we ran ``signoff run --release`` on both signed databases, the bank first (run 51) and then the top (run 52) with run 51 as its level. Both end SIGNOFF PASS, and their ``record`` check finds the figures of runs 47 and 50 within 2%.
+
+::
+
+    SIGNOFF PASS l2c_bank: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS l2c: 31 passed; not applicable: frozen, rebuilt, faults
+
+Own checks
+----------
+
 Every target of ``make own-checks`` ran on runs 47 and 50, in three ``make`` calls, and passed: the trunk rule (548 trunk nets at the top, 403 in the bank, none outside the rule), flat timing (+0.228 ns setup, +0.135 / +0.078 ns hold), insertion delay (``clk_core`` 2.017 to 3.202 ns at slow), scan shift (20 chains, 20,207 flops), the strict antenna deck (54 markers, none over 220), the floorplan, reset-x, utilization, the mutant proofs, the register-crossing harness and the release SDC, each with its bad-input case. ``make release`` wrote both hand-off folders, the top's from ``11_eco``.
 
 Not run or not checked
@@ -103,4 +116,4 @@ Not run or not checked
 
 - The round frees only signal nets over the cell where a trunk's wire breaks the rule. A trunk blocked by a clock net's wire there would still meet it, since every clock net is held. No such case has come up.
 - One ``make signoff`` from a clean checkout has still not been made. The top of run 50 was built by ``make top-eco`` on the ``build/`` of runs 47 and 49, which reran only the new round.
-- ``signoff run --release`` was not run on runs 47 and 50.
+- Sign-off notes that it did not run the kit's extra DRC rules in either release run, since each level has over 10,000 cells, and that neither run checked density.

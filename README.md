@@ -15,7 +15,7 @@ Both levels end SIGNOFF PASS, the bank in run 47 and the top in run 50, and ever
 - The RTL changed for the register crossing. Each domain's reset state now reaches the other only through a `sync_2ff` of the receiving clock, the core side holds its `core_ready` low for 32 cycles after its reset, and *Interface of the L2 controller*, section Resets, counts the synchronizer. A formal harness in which every flop may see a signal that changes beside its edge either old or new (`make register-crossing`) finds a split command in the crossing as it was and none in the mended one.
 - The bank (`l2c_bank`, run 47, `8_eco`) repeats run 45 exactly and ends SIGNOFF PASS with 29 checks: setup +0.258 ns, hold +0.078 ns, clock pins at most 137.23 ps at typical, no slew miss, DRC, LVS, antennas, IR drop 0.037% and the die area goal. The routed bank holds 52.6%.
 - The top (`l2c`, run 50, `11_eco`) is built on run 47's views with a repair round, an upsize round, a sizing round, a round that delays the clock of the `rd_data` port registers (run 48 missed the port skew by 0.065 ns), and a round that routes that delay cell's output trunk again alone on Metal4 and Metal5 (run 49 left 3 short trunk wires on Metal2 and Metal3 there). Its whole `signoff run --record` ends SIGNOFF PASS with 30 checks, the bank's level among them: setup +0.227 ns, hold +0.090 ns, clock pins at most 134.13 ps at typical, port skew 0.307 ns, no slew miss, antennas, routing, DRC (72 minutes), LVS, IR drop 0.039%, equivalence, gate-level simulation, crossings, mutants and the goals.
-- `make release` wrote both hand-off folders at commit c41c484, the bank's from run 47 and the top's from run 50. `--release` was not run on either.
+- `make release` wrote both hand-off folders at commit c41c484, the bank's from run 47 and the top's from run 50. `signoff run --release` ends SIGNOFF PASS on both signed databases (bank run 51, top run 52).
 
 [signoff/pending](signoff/pending) is empty, and the runs are in [runs/runs.rst](runs/runs.rst). `runs/signoff.csv` holds the figures that `signoff run --record` wrote for both levels.
 
